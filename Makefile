@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 export TERM ?= xterm
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-ROUTE_THREADS := 4
+ROUTE_THREADS := 8
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 YOSYS := yosys -c
@@ -148,13 +148,14 @@ views-%: final-%
 	$(call run_stage,$*,6_views_fast,$(call views_inputs,$*),$(BUILD)/$*/views/$*_fast.lib,\
 	  VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
-# Sign-off of each hardened level: the project's own checks, then the
-# sign-off command on the final database, GDS and views
-.PHONY: signoff signoff-%
+# Sign-off of each level: the project's own checks, then the sign-off
+# command on the final database, GDS and views
+.PHONY: signoff signoff-hsw_partition
 signoff: signoff-hsw_partition
 
-signoff-%: gds-% views-% check-floorplan-%
-	$(SIGNOFF) run signoff/$*.toml
+signoff-hsw_partition: gds-hsw_partition views-hsw_partition check-floorplan-hsw_partition
+	$(MAKE) check-scan-partition SCAN_PARTITION_NETLIST=$(BUILD)/hsw_partition/6_final.v
+	$(SIGNOFF) run signoff/hsw_partition.toml
 
 # Floorplan and scan targets on the placed level
 .PHONY: check-floorplan-%

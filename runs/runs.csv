@@ -1,3 +1,6 @@
 run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 top_placement,hsw_top,3_place,101.9,0.0,-10.9,n/a (no global route),n/a (not routed),3923,"SS setup with ideal clocks on pre-route partition views (placed partition of 18:52); hold at FF before the clock tree; area is the top's standard cells without taps; die 230.256 x 181.710 um; early sign-off PARTIAL"
 trial_netlist,hsw_partition,4_cts,45.6,0.0,8.1,n/a (not routed),n/a (not routed),3726,"SS setup after the clock tree and repair; hold at FF; area is standard cells after placement; utilization 56.4%"
+partition_route_dense_corner,hsw_partition,5_2_route (stopped),0.9,0.0,7.8,0,446,3877,"SS setup and FF hold at global route; detailed route stopped after 25 passes with all violations within 12 um of the pin corner; area is standard cells (design area less macros)"
+partition_first_pass_1,hsw_partition,signoff,56.7,0.0,5.7,0,0,3845,"extracted, SS setup and FF hold; SIGNOFF FAIL on ir (1.049%), clock slew (63.6 ps at TT), slew (5 pins) and gatesim (top RTL assertion); see partition_first_pass.rst"
+partition_first_pass,hsw_partition,signoff,49.1,0.0,8.2,0,0,3833,"make signoff from stale stamps, 47 min; extracted, SS setup and FF hold; latency 170.6 ps, skew 52.9 ps, IR 0.53%, SLVT 0.04%, utilization 60.9%; SIGNOFF FAIL on gatesim (top RTL assertion, pending) and record"

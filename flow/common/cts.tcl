@@ -154,7 +154,7 @@ foreach iterm $macro_clock_pins {
     }
   }
   if {$best_net eq ""} {
-    error "no register leaf net for [[$iterm getInst] getName]"
+    error "no ungated leaf net for [[$iterm getInst] getName]"
   }
   $iterm connect [$block findNet $best_net]
   progress [format "%s clock on %s, whose buffer is %.1f um away" [[$iterm getInst] getName] $best_net \

@@ -17,8 +17,9 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
 
-# Electrical repair on the routed wires
-repair_design
+# Electrical repair on the routed wires, with a margin for the extracted
+# parasitics, which load a net more than the estimate
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
@@ -31,6 +32,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
 progress "setup and hold repair done"
+
+# Slew of the hold cells, whose drive is weak, then hold once more
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+repair_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_slew.rpt
 
 # Antennas, by the technology's rules. The kit has no diode cell, so the
 # repair moves wires up a layer instead.

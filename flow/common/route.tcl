@@ -14,7 +14,6 @@ if {![grt::have_routes]} {
 # Route. The seed is fixed, and results repeat exactly only at the same
 # thread count, which the Makefile pins.
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -or_seed $route_seed \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 progress "detailed route done, $markers violations"

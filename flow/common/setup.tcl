@@ -82,13 +82,17 @@ set dont_use_cells {
   DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 }
 
-# Tie, tap and fill cells of the primary flavour. Fill is placed after
-# detailed routing, so it holds no decap cells, whose metal can break
-# spacing to the wires already there.
+# Tie and tap cells of the primary flavour, and fill cells of every
+# flavour, since the filler must match the implant of its neighbours. Fill
+# is placed after detailed routing, so it holds no decap cells, whose metal
+# can break spacing to the wires already there.
 set tie_high_cell TIEHIx1_ASAP7_75t_$primary_vt
 set tie_low_cell TIELOx1_ASAP7_75t_$primary_vt
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
-set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Flavours that synthesis maps logic to, unless the level names fewer
 set synth_flavours $vt_flavours
@@ -101,6 +105,10 @@ set setup_margin 20
 set hold_margin 10
 set max_utilization_pct 75
 set max_fanout 24
+
+# Electrical repair margins in percent, from global route on
+set slew_margin 10
+set capacitance_margin 10
 
 # Delay cells that hold repair may use, though the kit's bar on weak drives
 # covers them. One of them gives two or three buffers' delay at the fast
@@ -276,12 +284,14 @@ proc report_slack {name} {
       progress [format "%s: %s at the %s corner, worst %.1f ps, total negative %.1f ps" $name $check $corner $worst $total]
     }
   }
+
+  # Fanout is left out, since its count crashes OpenSTA once the global
+  # route is loaded
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts $channel "slew_violations $slew\ncapacitance_violations $capacitance\nfanout_violations $fanout"
+  puts $channel "slew_violations $slew\ncapacitance_violations $capacitance"
   close $channel
-  progress "$name: $slew slew, $capacitance capacitance and $fanout fanout violations"
+  progress "$name: $slew slew and $capacitance capacitance violations"
 }
 
 # Report clock latency and skew at each corner

@@ -34,4 +34,12 @@ set edge_end [pin_group left $edge_end $west_pitch [port_names root_*]]
 set west_end [pin_group left $edge_end $west_pitch [port_names read0_*]]
 
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+
+# Keep the core's corner inside the pins free of logic during global
+# placement. The port registers and their buffers gather there, and after
+# the clock tree so do the hold cells of the input ports, which left the
+# detailed router too little room among the pins and the power straps'
+# via stacks. The legalizer may still use the corner.
+set corner_room 10.0
+create_blockage -soft -region [list $core_margin $core_margin [expr {$core_margin + $corner_room}] [expr {$core_margin + $corner_room}]]
 progress [format "pins within %.1f um of the corner on the south edge and %.1f um on the west edge" $south_end $west_end]

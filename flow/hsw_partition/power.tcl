@@ -10,10 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M4 carries no straps over the logic. A horizontal M4 strap lies over an M2
 # rail of its own net, and the router's vias can then reach that rail neither
 # from M5 nor from the strap, which leaves the rail unconnected.
+# The record macros draw most of the power through their M4 supply pins, so
+# the strap pitch is set by them. At 5.4 um a macro could be crossed by one
+# pair near one side, which left 1.05% of static drop at its other side. A
+# pitch of 4.32 um and an offset of 0.72 um put a pair within 3.3 um of every
+# point of every macro's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.72
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

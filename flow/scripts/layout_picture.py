@@ -5,16 +5,32 @@ import sys
 
 import klayout.lay
 
-# GDS in, PNG out, with the kit's layer colours
+# GDS in, PNG out
 gds_file, png_file = sys.argv[1], sys.argv[2]
 size = int(sys.argv[3]) if len(sys.argv) > 3 else 800
-kit_dir = os.environ.get("PLATFORM_DIR", os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7"))
 
-# Draw every level of the hierarchy, without cell frames or text
+# Routing layers of the kit's stream map, each in its own colour
+metals = {
+    "M2": (20, 0, 0x4a7fd4),
+    "M3": (30, 0, 0xd45a4a),
+    "M4": (40, 0, 0x3aa55a),
+    "M5": (50, 0, 0xe0a020),
+}
+
+# Draw every level of the hierarchy, metal only, without cell frames
 print(f"layout picture of {gds_file}", flush=True)
 view = klayout.lay.LayoutView()
-view.load_layout(gds_file)
-view.load_layer_props(os.path.join(kit_dir, "KLayout", "asap7.lyp"))
+view.load_layout(gds_file, False)
+view.clear_layers()
+for name, (layer, datatype, colour) in metals.items():
+    properties = klayout.lay.LayerProperties()
+    properties.source = f"{layer}/{datatype}@1"
+    properties.name = name
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.transparent = True
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
