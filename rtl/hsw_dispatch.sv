@@ -31,6 +31,22 @@ module hsw_dispatch
   output logic window_full
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int FREE_BITS = 7;
   localparam int CREDIT_BITS = 3;
   localparam int FULL_LIMIT = 8;
@@ -173,7 +189,7 @@ module hsw_dispatch
     assign low_free[p] = free_slots[p] < FREE_BITS'(FULL_LIMIT);
 
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         free_overflow: assert (free_kept[p] <= FREE_BITS'(WINDOW_ENTRIES));
         credit_overflow: assert (credit_kept[p] <= CREDIT_BITS'(FILL_QUEUE_DEPTH));
         available_mismatch: assert (available[p] == ((free_slots[p] != '0) && (credits[p] != '0)));
@@ -237,7 +253,7 @@ module hsw_dispatch
       assign same_free[q][p] = same_register;
 
       always_ff @(posedge clock) begin
-        if (reset_n) begin
+        if (reset_n && checks_armed) begin
           more_mismatch: assert (more_register == (free_slots[p] > free_slots[q]));
           same_mismatch: assert (same_register == (free_slots[p] == free_slots[q]));
         end

@@ -34,6 +34,22 @@ module hsw_epoch_base
   output logic [PARTITIONS-1:0][EPOCH_BITS-1:0] win_base
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [EPOCH_BITS-1:0] hit0_rank;
   logic [EPOCH_BITS-1:0] hit1_rank;
   logic [EPOCH_BITS-1:0] first_epoch;
@@ -111,7 +127,7 @@ module hsw_epoch_base
     assign epoch_empty[e] = epoch_count[e] == '0;
 
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         epoch_count_underflow: assert (epoch_count[e] + LIVE_COUNT_BITS'(added) >= LIVE_COUNT_BITS'(removed));
       end
     end

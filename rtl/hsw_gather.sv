@@ -32,6 +32,22 @@ module hsw_gather
   output logic [WARP_SLOTS-1:0] warp_complete
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BANK_COUNT = 2 * PARTITIONS;
   localparam int POSITION_BITS = 5;
   localparam int ROW_BITS = WARP_TAG_BITS + POSITION_BITS - 2;
@@ -559,7 +575,7 @@ module hsw_gather
 
   for (genvar k = 0; k < BANK_COUNT; k++) begin : g_bank_check
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         grant_without_reads: assert (!grant0[k] || remaining_q[0][k] != '0);
         younger_grant_without_reads: assert (!grant1[k] || (remaining_q[1][k] != '0 && !nonzero_q[0][k]));
         older_count_mismatch: assert (!nonzero_q[0][k] || (remaining_q[0][k] != '0 && one_q[0][k] == (remaining_q[0][k] == 1) && two_q[0][k] == (remaining_q[0][k] == 2)));
@@ -572,7 +588,7 @@ module hsw_gather
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane_check
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         lane_double_write: assert ((lane_select_q[j] & (lane_select_q[j] - 1'b1)) == '0);
         lane_enable_mismatch: assert (lane_enable_q[j] == (lane_select_q[j] != '0));
         lane_warp_mismatch: assert (lane_warp_q[j] == (lane_enable_q[j] ? WARP_SLOTS'(1) << lane_address_q[j][ROW_BITS-1:ROW_BITS-WARP_TAG_BITS] : '0));
@@ -582,14 +598,14 @@ module hsw_gather
 
   for (genvar w = 0; w < WARP_SLOTS; w++) begin : g_warp_check
     always_ff @(posedge clock) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         written_beyond_warp: assert (outstanding_q[w] >= QUOTA_BITS'(written[w]));
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       take_reports_apart: assert (take_valid_q == '0 || take_valid_q == '1);
       take_total_mismatch: assert (!take_valid_q[0] || take_total == (QUOTA_BITS+3)'(take_count_q));
       take_overwrites_warp: assert (!take_valid_q[0] || !waiting_q[take_warp_q]);

@@ -23,6 +23,22 @@ module hsw_intake_fifo
   input  logic dispatch_hit1
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic read_enable;
@@ -148,7 +164,7 @@ module hsw_intake_fifo
 
   // Check the FIFO invariants
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       head_epoch_mismatch: assert (!head_valid || (hit0_epoch == head_data[HIT_BITS-1 -: EPOCH_BITS]
                                                    && hit1_epoch == head_data[2*HIT_BITS-1 -: EPOCH_BITS]));
       slot_overrun: assert (!(read_pending && row_valid[fill_slot]));

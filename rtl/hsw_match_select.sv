@@ -27,6 +27,22 @@ module hsw_match_select #(
   output logic [2:0]                       take_warp
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int GROUP_SLOTS = 8;
   localparam int GROUPS = (WINDOW_ENTRIES + GROUP_SLOTS - 1) / GROUP_SLOTS;
   localparam int PADDED_SLOTS = GROUPS * GROUP_SLOTS;
@@ -288,7 +304,7 @@ module hsw_match_select #(
   end
 
   always_ff @(posedge clock) begin
-    if (reset_n && match_valid) begin
+    if (reset_n && checks_armed && match_valid) begin
       assert ({1'b0, match_quota} <= match_total)
         else $error("quota %0d exceeds the %0d matching slots", match_quota, match_total);
     end

@@ -31,6 +31,22 @@ module hsw_read_scheduler #(
   output logic [2:0]            read_warp
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int TAGS = hsw_pkg::WARP_SLOTS;
   localparam int COUNT_BITS = $clog2(TAGS) + 1;
 
@@ -183,7 +199,7 @@ module hsw_read_scheduler #(
 
   // Check the grants and the warp count
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       if (grant) begin
         assert (next_valid)
           else $error("read granted with nothing pending");

@@ -29,6 +29,22 @@ module hsw_refill_queue #(
   output logic                       fill_credit
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = hsw_pkg::FILL_QUEUE_DEPTH;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int ROWS = (WINDOW_ENTRIES + 1) / 2;
@@ -152,7 +168,7 @@ module hsw_refill_queue #(
 
   // Check that the top respects its credits and that the free rows hold
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       if (fill_valid) begin
         assert (used != (POINTER_BITS + 1)'(DEPTH))
           else $error("refill arrived with the queue full");

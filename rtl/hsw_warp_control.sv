@@ -34,6 +34,22 @@ module hsw_warp_control
   output logic [KEY_BITS-1:0] launch_key
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SUM_BITS = ROOT_COUNT_BITS + 2;
   localparam int HOLD_BITS = 4;
   localparam int OCCUPANCY_BITS = 4;
@@ -310,7 +326,7 @@ module hsw_warp_control
 
   // Check slot accounting
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       release_without_warp: assert (!(warp_release && occupancy_q == '0));
     end
   end

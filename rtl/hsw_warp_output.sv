@@ -32,6 +32,22 @@ module hsw_warp_output
   output logic warp_release
 );
 
+  // Arm the checks at the first reset
+  // The reset synchronizer's last stages start from a random state in
+  // simulation, so reset can read as released before it was ever applied.
+  // Only the assertions read this flag, so synthesis removes it.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ROW_NUMBER_BITS = 3;
 
   // Record each warp at launch
@@ -222,7 +238,7 @@ module hsw_warp_output
 
   // Check launch order and slot use
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       launch_into_busy_slot: assert (!launch_valid || !launched_q[launch_warp]);
       release_of_idle_slot: assert (!warp_taken || launched_q[release_warp_q]);
     end
