@@ -47,12 +47,12 @@ floorplan_inputs = $(BUILD)/$(1)/1_synth.stamp $(call common_tcl,$(1)) flow/comm
 place_inputs = $(BUILD)/$(1)/2_floorplan.stamp $(call common_tcl,$(1)) flow/common/place.tcl \
   $(wildcard flow/$(1)/scan.tcl) flow/scripts/scan_insert.tcl $(wildcard constraints/$(1)*.sdc)
 tree_inputs = $(call common_tcl,$(1)) $(wildcard flow/$(1)/scan.tcl) $(wildcard constraints/$(1)*.sdc)
-cts_inputs = $(BUILD)/$(1)/3_place.stamp flow/common/cts.tcl $(call tree_inputs,$(1))
+cts_inputs = $(BUILD)/$(1)/3_place.stamp flow/common/cts.tcl flow/scripts/clock_tree.tcl $(call tree_inputs,$(1))
 global_route_inputs = $(BUILD)/$(1)/4_cts.stamp flow/common/global_route.tcl $(call tree_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_global_route.stamp flow/common/route.tcl $(call tree_inputs,$(1))
 final_inputs = $(BUILD)/$(1)/5_2_route.stamp flow/common/final.tcl $(call tree_inputs,$(1))
 gds_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/gds.py
-views_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/views.tcl $(call tree_inputs,$(1))
+views_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/views.tcl flow/scripts/clock_tree.tcl $(call tree_inputs,$(1))
 
 # Run a stage only when the hash of its inputs differs from its stamp.
 # Arguments: level, stage, input files, output file, command.
@@ -148,14 +148,27 @@ views-%: final-%
 	$(call run_stage,$*,6_views_fast,$(call views_inputs,$*),$(BUILD)/$*/views/$*_fast.lib,\
 	  VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
-# Sign-off of each level: the project's own checks, then the sign-off
-# command on the final database, GDS and views
-.PHONY: signoff signoff-hsw_partition
-signoff: signoff-hsw_partition
+# Sign-off of both levels: each level's own checks and the sign-off command
+# on its final database, GDS and views, the partition first, since the top
+# reads its views and its verdict. Then the checks across the levels. Every
+# step runs even after a failure, and the target fails at the end if any did.
+.PHONY: signoff signoff-hsw_partition signoff-hsw_top
+signoff: gds-hsw_partition views-hsw_partition gds-hsw_top
+	@failed=""; \
+	for step in signoff-hsw_partition signoff-hsw_top check-flat-timing check-level-report; do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 signoff-hsw_partition: gds-hsw_partition views-hsw_partition check-floorplan-hsw_partition
 	$(MAKE) check-scan-partition SCAN_PARTITION_NETLIST=$(BUILD)/hsw_partition/6_final.v
-	$(SIGNOFF) run signoff/hsw_partition.toml
+	$(SIGNOFF) run signoff/hsw_partition.toml -j $(THREADS)
+
+signoff-hsw_top: gds-hsw_top check-floorplan-top
+	$(MAKE) check-scan-top
+	$(SIGNOFF) run signoff/hsw_top.toml -j $(THREADS)
 
 # Floorplan and scan targets on the placed level
 .PHONY: check-floorplan-%

@@ -31,12 +31,17 @@ write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/6_final.v
 write_def $build_dir/6_final.def
 progress "saved $build_dir/6_final.odb, .v and .def"
 
-# Views that the GDS stream reads beside the DEF
+# Views that the GDS stream reads beside the DEF, with the layouts of the
+# hardened blocks that the level holds
+set layouts $cell_gds
+if {[info exists block_gds]} {
+  set layouts [concat $layouts $block_gds]
+}
 set channel [open $build_dir/6_final.layout_views.txt w]
 foreach lef [concat [list $tech_lef] $cell_lefs [macro_lefs]] {
   puts $channel "lef $lef"
 }
-foreach gds $cell_gds {
+foreach gds $layouts {
   puts $channel "gds $gds"
 }
 close $channel

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/$level/scan.tcl
+source flow/scripts/clock_tree.tcl
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -44,8 +45,15 @@ read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $top $view_dir/${level}_$corner.lib
 progress "wrote $view_dir/${level}_$corner.lib"
 
-# Abstract, written once, with the slow view
+# Abstract, written once, with the slow view, and beside it the mean
+# insertion delay of the registers, which the top balances its tree to
 if {$corner eq [lindex $timing_corners 0]} {
+  set latency [mean_register_arrival]
+  set channel [open $view_dir/${level}_clock.txt w]
+  puts $channel [format "latency_mean_ps %.1f" $latency]
+  close $channel
+  progress [format "mean register clock arrival %.1f ps at the %s corner" $latency $corner]
+
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   progress "wrote $view_dir/$level.lef"
 }

@@ -34,9 +34,3 @@ progress "removed $edge_rows rows at the die's edges"
 
 # Routing tracks of the kit
 source $kit_dir/openRoad/make_tracks.tcl
-
-# Spine coordinates, shared by the macro, pin and grid scripts
-set arm_west [expr {$mirror_offset_x + $partition_width}]
-set arm_east [expr {$arm_west + $vertical_arm_width}]
-set arm_south [expr {$mirror_offset_y + $partition_height}]
-set arm_north [expr {$arm_south + $horizontal_arm_height}]

@@ -56,6 +56,12 @@ proc macro_liberty {corner} {
   return $files
 }
 
+# Layout of the partition, from its own build unless a trial names another
+set block_gds [list build/hsw_partition/6_final.gds]
+if {[info exists ::env(PARTITION_GDS)]} {
+  set block_gds [list $::env(PARTITION_GDS)]
+}
+
 # Partition outline, as the partition's floorplan sets it
 set partition_width 84.888
 set partition_height 84.780
@@ -84,6 +90,12 @@ set vertical_arm_width [expr {$east_start - $mirror_offset_x - $partition_width}
 set north_start [expr {floor(($mirror_offset_y + $partition_height + 12.0) / 0.048 + 1e-6) * 0.048}]
 set horizontal_arm_height [expr {$north_start - $mirror_offset_y - $partition_height}]
 
+# Spine coordinates, shared by the macro, pin, grid and clock scripts
+set arm_west [expr {$mirror_offset_x + $partition_width}]
+set arm_east [expr {$arm_west + $vertical_arm_width}]
+set arm_south [expr {$mirror_offset_y + $partition_height}]
+set arm_north [expr {$arm_south + $horizontal_arm_height}]
+
 # Outline with the core filling the die, rounded up to whole sites and rows
 set site_width 0.054
 set row_height 0.270
@@ -106,6 +118,23 @@ set supply_layers {M8 M9}
 # The core clock trunk runs on M7 over the south-west partition
 set clock_rc_layer M7
 set supply_pin_layer M9
+
+# Clock trees
+# core_clk enters at the south-west corner. Its trunk of three buffers runs
+# north over the south-west partition and east along the west arm to the
+# spine's centre, where the four partitions' clock pins meet. The last
+# trunk buffer drives the top's tree and a buffer of its own for the four
+# partition pins. reg_clk gets a tree of its own from the west edge.
+set clock_ports {core_clk reg_clk}
+set partition_clock_pin core_clk
+set memory_clock_pins {wclk rclk}
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_gate_fanout 24
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 12
 
 # Straps on M6 and M7, and the supply mesh on M8 and M9
 # The specification gives the top 2.0% of static drop (14 mV at 0.7 V) to

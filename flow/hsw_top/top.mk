@@ -60,3 +60,34 @@ early-hsw_top: place-hsw_top
 .PHONY: check-floorplan-top
 check-floorplan-top: place-hsw_top
 	env LEVEL=hsw_top BUILD_DIR=$(BUILD)/hsw_top $(OPENROAD) flow/scripts/check_floorplan_top.tcl
+
+# Back end of the top, on the routed partition's views and layout
+export PARTITION_GDS ?= $(BUILD)/hsw_partition/6_final.gds
+top_tree_inputs = $(call tree_inputs,hsw_top) $(partition_view_files) $(PARTITION_VIEWS)/hsw_partition_clock.txt
+top_cts_inputs = $(BUILD)/hsw_top/3_place.stamp flow/hsw_top/cts.tcl flow/scripts/clock_tree.tcl $(top_tree_inputs)
+
+# Clock trees: the core clock's trunk to the centre, the partitions' branch
+# balanced to their own trees, and the register files on the leaves
+.PHONY: cts-hsw_top
+cts-hsw_top: place-hsw_top
+	$(check_partition_views)
+	$(call run_stage,hsw_top,4_cts,$(top_cts_inputs),$(BUILD)/hsw_top/4_cts.odb,\
+	  $(OPENROAD) flow/hsw_top/cts.tcl)
+
+# Routing and the final database with the common scripts
+.PHONY: global-route-hsw_top route-hsw_top final-hsw_top gds-hsw_top
+global-route-hsw_top: cts-hsw_top
+	$(call run_stage,hsw_top,5_1_global_route,$(BUILD)/hsw_top/4_cts.stamp flow/common/global_route.tcl $(top_tree_inputs),\
+	  $(BUILD)/hsw_top/5_1_global_route.odb,$(OPENROAD) flow/common/global_route.tcl)
+
+route-hsw_top: global-route-hsw_top
+	$(call run_stage,hsw_top,5_2_route,$(BUILD)/hsw_top/5_1_global_route.stamp flow/common/route.tcl $(top_tree_inputs),\
+	  $(BUILD)/hsw_top/5_2_route.odb,THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/route.tcl)
+
+final-hsw_top: route-hsw_top
+	$(call run_stage,hsw_top,6_final,$(BUILD)/hsw_top/5_2_route.stamp flow/common/final.tcl $(top_tree_inputs),\
+	  $(BUILD)/hsw_top/6_final.odb,$(OPENROAD) flow/common/final.tcl)
+
+gds-hsw_top: final-hsw_top
+	$(call run_stage,hsw_top,6_gds,$(BUILD)/hsw_top/6_final.stamp flow/common/gds.py $(PARTITION_GDS),\
+	  $(BUILD)/hsw_top/6_final.gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON) flow/common/gds.py)

@@ -1,0 +1,172 @@
+# Top clock tree stage
+
+source flow/common/setup.tcl
+source flow/$level/scan.tcl
+source flow/scripts/clock_tree.tcl
+
+# Read the placement
+progress "clock tree of $top"
+open_stage $build_dir/3_place.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Take the partitions' and register files' clock pins off the clock net.
+# The tree builder would balance them as sinks of their own, where a
+# partition's registers lie a whole partition tree behind its pin and a
+# register file belongs on the registers' leaves.
+set partition_pins {}
+set memory_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] in $block_names} {
+    set iterm [$inst findITerm $partition_clock_pin]
+    lappend partition_pins $iterm
+  } else {
+    foreach pin $memory_clock_pins {
+      set iterm [$inst findITerm $pin]
+      lappend memory_pins $iterm
+      $iterm disconnect
+    }
+    continue
+  }
+  $iterm disconnect
+}
+progress "[llength $partition_pins] partition and [llength $memory_pins] register file clock pins taken off the clock net"
+
+# Split the clock gates
+split_clock_gates $clock_gate_cell $clock_gate_fanout
+
+# Place a clock buffer on a net and hand it the loads named
+proc add_clock_buffer {name net loads x y} {
+  global block trunk_buffer dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Loads of a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Trunk of core_clk from the south-west corner to the spine's centre: the
+# first buffer where the trunk leaves the south-west partition, the second
+# half way along the west arm, the third at the centre
+set arm_middle [expr {($arm_south + $arm_north) / 2}]
+set centre_x [expr {($arm_west + $arm_east) / 2}]
+set net [[$block findBTerm core_clk] getNet]
+set net [add_clock_buffer clock_trunk_west $net [net_loads $net] 1.5 $arm_middle]
+set net [add_clock_buffer clock_trunk_middle $net [net_loads $net] [expr {$arm_west / 2}] $arm_middle]
+set trunk_net [add_clock_buffer clock_trunk_centre $net [net_loads $net] $centre_x $arm_middle]
+global_connect
+detailed_placement
+progress [format "core_clk trunk of three buffers to (%.1f, %.1f) um" $centre_x $arm_middle]
+
+# Build the top's tree below the trunk, and reg_clk's from its port, on
+# the root nets alone, so that the gated nets get none
+set root_nets [list [$trunk_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+clock_tree_synthesis -clk_nets $root_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+progress "clock trees built"
+
+# Hang each register file clock pin on the nearest ungated leaf net
+hang_on_nearest_leaves $memory_pins
+
+# Drive each partition's clock pin from a buffer of its own beside it,
+# fed by the trunk's last buffer. One buffer for all four pins, 30 um
+# apart, left 150 ps of slew at the pins at the slow corner.
+set partition_buffers {}
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {min(max($x, round($arm_west * $dbu) + 1000), round($arm_east * $dbu) - 1000)}]
+  set y [expr {min(max($y, round($arm_south * $dbu) + 1000), round($arm_north * $dbu) - 1000)}]
+  set net [add_clock_buffer clock_${name} $trunk_net [list $iterm] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend partition_buffers [[net_driver $net] getInst]
+}
+global_connect
+detailed_placement
+progress "partition clock pins on buffers of their own"
+
+# Read the constraints again with the tree built
+read_flow_constraints 1
+
+# Delay the partitions' buffers until the partitions' registers, which lie
+# the partition's own tree behind its pin, are clocked with the top's. The
+# partition's views stage gives its mean insertion delay at the slow corner.
+set channel [open $block_views/hsw_partition_clock.txt r]
+set partition_latency [dict get [read $channel] latency_mean_ps]
+close $channel
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_count 0
+set feed_net $trunk_net
+while {1} {
+  set top_arrival [mean_register_arrival]
+  set pin_arrival 0.0
+  foreach iterm $partition_pins {
+    set pin [get_pins [[$iterm getInst] getName]/$partition_clock_pin]
+    set pin_arrival [expr {$pin_arrival + [get_property $pin arrival_max_rise] / [llength $partition_pins]}]
+  }
+  set early [expr {$top_arrival - $pin_arrival - $partition_latency}]
+  progress [format "top registers at %.1f ps, partition pins at %.1f ps and their registers at %.1f ps" \
+    $top_arrival $pin_arrival [expr {$pin_arrival + $partition_latency}]]
+  if {$early < 10.0 || $delay_count == 8} {
+    break
+  }
+
+  # Put one more delay buffer between the feed and the partitions' buffers
+  incr delay_count
+  set loads {}
+  foreach buffer $partition_buffers {
+    lappend loads [$buffer findITerm A]
+  }
+  set feed_net [add_clock_buffer clock_partitions_delay$delay_count $feed_net $loads $centre_x $arm_middle]
+  [[net_driver $feed_net] getInst] swapMaster [[ord::get_db] findMaster $delay_cell]
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+progress "$delay_count delay buffers ahead of the partitions' clock buffers"
+
+report_clock_tree 4_cts_tree
+
+# Electrical repair of the nets that the gate copies joined
+repair_design
+
+# Setup and hold at both corners, legalized
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization_pct
+repair_hold
+detailed_placement
+progress "setup and hold repair done"
+
+# Setup once more, since legalizing the hold buffers moves cells on setup paths
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization_pct
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 4_cts
+save_stage 4_cts
