@@ -9,7 +9,7 @@ LEVEL ?= hsw_partition
 LEVELS := hsw_partition
 BUILD ?= build
 DESIGNS ?= designs
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -50,7 +50,9 @@ tree_inputs = $(call common_tcl,$(1)) $(wildcard flow/$(1)/scan.tcl) $(wildcard 
 cts_inputs = $(BUILD)/$(1)/3_place.stamp flow/common/cts.tcl flow/scripts/clock_tree.tcl $(call tree_inputs,$(1))
 global_route_inputs = $(BUILD)/$(1)/4_cts.stamp flow/common/global_route.tcl $(call tree_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_global_route.stamp flow/common/route.tcl $(call tree_inputs,$(1))
-final_inputs = $(BUILD)/$(1)/5_2_route.stamp flow/common/final.tcl $(call tree_inputs,$(1))
+eco_plan_inputs = $(BUILD)/$(1)/5_2_route.stamp flow/common/eco_plan.tcl $(call tree_inputs,$(1))
+eco_inputs = $(BUILD)/$(1)/5_3_eco_plan.stamp flow/common/eco.tcl $(call tree_inputs,$(1))
+final_inputs = $(BUILD)/$(1)/5_3_eco.stamp flow/common/final.tcl $(call tree_inputs,$(1))
 gds_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/gds.py
 views_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/views.tcl flow/scripts/clock_tree.tcl $(call tree_inputs,$(1))
 
@@ -76,13 +78,14 @@ define run_stage
 endef
 
 # Stages of the current level
-.PHONY: synth floorplan place cts global-route route final gds views check-floorplan early clean
+.PHONY: synth floorplan place cts global-route route eco final gds views check-floorplan early clean
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 place: place-$(LEVEL)
 cts: cts-$(LEVEL)
 global-route: global-route-$(LEVEL)
 route: route-$(LEVEL)
+eco: eco-$(LEVEL)
 final: final-$(LEVEL)
 gds: gds-$(LEVEL)
 views: views-$(LEVEL)
@@ -126,9 +129,21 @@ route-%: global-route-%
 	$(call run_stage,$*,5_2_route,$(call route_inputs,$*),$(BUILD)/$*/5_2_route.odb,\
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/route.tcl)
 
+# Engineering change on the routed database for the last slew misses:
+# a plan from the extracted wires, then the edits, routed again on the
+# detailed router's threads
+.PHONY: eco-plan-% eco-%
+eco-plan-%: route-%
+	$(call run_stage,$*,5_3_eco_plan,$(call eco_plan_inputs,$*),$(BUILD)/$*/5_3_eco_plan.txt,\
+	  $(OPENROAD) flow/common/eco_plan.tcl)
+
+eco-%: eco-plan-%
+	$(call run_stage,$*,5_3_eco,$(call eco_inputs,$*),$(BUILD)/$*/5_3_eco.odb,\
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/eco.tcl)
+
 # Fill, final database, netlist, DEF and parasitics
 .PHONY: final-%
-final-%: route-%
+final-%: eco-%
 	$(call run_stage,$*,6_final,$(call final_inputs,$*),$(BUILD)/$*/6_final.odb,\
 	  $(OPENROAD) flow/common/final.tcl)
 

@@ -3,10 +3,10 @@
 source flow/common/setup.tcl
 source flow/$level/scan.tcl
 
-# Read the detailed route
+# Read the routed database after its engineering change
 progress "final database of $top"
 read_kit
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 apply_dont_use
 apply_rc
 set_thread_count $::env(THREADS)

@@ -92,6 +92,75 @@ progress "clock trees built"
 # Hang each register file clock pin on the nearest ungated leaf net
 hang_on_nearest_leaves $memory_pins
 
+# Delay each clock gate's clock input until its registers are clocked with
+# the ungated ones, one buffer a round. The tree builder taps a gate early
+# by its own estimate of the gate's delay, which left the gated registers
+# about 50 ps ahead of the rest.
+set gate_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+
+  # Mean arrival of each gate's registers, and of the ungated ones
+  set gated [dict create]
+  set gate_means [dict create]
+  foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      dict set gated [get_full_name $pin] 1
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {$count} {
+      dict set gate_means [get_full_name $gate] [list $gate [expr {$total / $count}]]
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(DFF|SDF)} $cell] || [dict exists $gated [get_full_name $pin]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set free_mean [expr {$total / $count}]
+
+  # One buffer ahead of every gate whose registers are early
+  set early 0
+  dict for {name entry} $gate_means {
+    lassign $entry gate mean
+    if {$free_mean - $mean < 12.0} {
+      continue
+    }
+    incr early
+    set inst [sta::sta_to_db_inst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set input_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $gate_delay_master "[$inst getName]_delay$round"]
+    set net [odb::dbNet_create $block "[$inst getName]_delay${round}_clock"]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  progress [format "clock gate round %d: ungated registers at %.1f ps, %d gates early" $round $free_mean $early]
+  if {!$early} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+progress "$added delay buffers ahead of the clock gates"
+
 # Drive each partition's clock pin from a buffer of its own beside it,
 # fed by the trunk's last buffer. One buffer for all four pins, 30 um
 # apart, left 150 ps of slew at the pins at the slow corner.

@@ -75,7 +75,7 @@ cts-hsw_top: place-hsw_top
 	  $(OPENROAD) flow/hsw_top/cts.tcl)
 
 # Routing and the final database with the common scripts
-.PHONY: global-route-hsw_top route-hsw_top final-hsw_top gds-hsw_top
+.PHONY: global-route-hsw_top route-hsw_top eco-plan-hsw_top eco-hsw_top final-hsw_top gds-hsw_top
 global-route-hsw_top: cts-hsw_top
 	$(call run_stage,hsw_top,5_1_global_route,$(BUILD)/hsw_top/4_cts.stamp flow/common/global_route.tcl $(top_tree_inputs),\
 	  $(BUILD)/hsw_top/5_1_global_route.odb,$(OPENROAD) flow/common/global_route.tcl)
@@ -84,8 +84,16 @@ route-hsw_top: global-route-hsw_top
 	$(call run_stage,hsw_top,5_2_route,$(BUILD)/hsw_top/5_1_global_route.stamp flow/common/route.tcl $(top_tree_inputs),\
 	  $(BUILD)/hsw_top/5_2_route.odb,THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/route.tcl)
 
-final-hsw_top: route-hsw_top
-	$(call run_stage,hsw_top,6_final,$(BUILD)/hsw_top/5_2_route.stamp flow/common/final.tcl $(top_tree_inputs),\
+eco-plan-hsw_top: route-hsw_top
+	$(call run_stage,hsw_top,5_3_eco_plan,$(BUILD)/hsw_top/5_2_route.stamp flow/common/eco_plan.tcl $(top_tree_inputs),\
+	  $(BUILD)/hsw_top/5_3_eco_plan.txt,$(OPENROAD) flow/common/eco_plan.tcl)
+
+eco-hsw_top: eco-plan-hsw_top
+	$(call run_stage,hsw_top,5_3_eco,$(BUILD)/hsw_top/5_3_eco_plan.stamp flow/common/eco.tcl $(top_tree_inputs),\
+	  $(BUILD)/hsw_top/5_3_eco.odb,THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/eco.tcl)
+
+final-hsw_top: eco-hsw_top
+	$(call run_stage,hsw_top,6_final,$(BUILD)/hsw_top/5_3_eco.stamp flow/common/final.tcl $(top_tree_inputs),\
 	  $(BUILD)/hsw_top/6_final.odb,$(OPENROAD) flow/common/final.tcl)
 
 gds-hsw_top: final-hsw_top

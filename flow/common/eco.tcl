@@ -1,0 +1,123 @@
+# Engineering change stage
+
+source flow/common/setup.tcl
+source flow/$level/scan.tcl
+
+# Read the detailed route, which the plan's session measured
+progress "engineering change of $top"
+read_kit
+read_db $build_dir/5_2_route.odb
+apply_dont_use
+apply_rc
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+if {![grt::have_routes]} {
+  error "$build_dir/5_2_route.odb holds no global route"
+}
+
+# Keep the global route in step with the edits
+global_route -start_incremental
+
+# Make the planned edits: each resize swaps the master in place, and each
+# buffer goes to the centre of its net's loads and drives them all
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set changed {}
+set channel [open $build_dir/5_3_eco_plan.txt r]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
+foreach line $lines {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line kind name argument
+  if {$kind eq "resize"} {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $argument]
+    lappend changed $inst
+    progress "resized $name to $argument"
+  } elseif {$kind eq "buffer"} {
+    set net [$block findNet $name]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set index [llength $changed]
+    set buffer [odb::dbInst_create $block $buffer_master eco_buffer$index]
+    set output [odb::dbNet_create $block eco_net$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed $buffer
+    progress [format "buffered %s for %d loads at (%.1f, %.1f) um" $name [llength $loads] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  } else {
+    error "unknown edit '$line' in $build_dir/5_3_eco_plan.txt"
+  }
+}
+
+# Legalize the new and resized cells alone, the others locked meanwhile
+set names [dict create]
+foreach inst $changed {
+  dict set names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+progress "[llength $changed] cells changed"
+
+# Route the nets of the changed cells again
+set touched [dict create]
+dict for {name found} $names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set markers 0
+if {[dict size $touched]} {
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -or_seed $route_seed \
+    -droute_end_iter $route_iterations -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+}
+progress "[dict size $touched] nets routed again, $markers violations"
+if {[check_antennas -report_file $report_dir/5_3_antennas.txt]} {
+  error "antenna violations after the change, see $report_dir/5_3_antennas.txt"
+}
+if {$markers > 0} {
+  save_stage 5_3_eco_failed
+  error "the change left $markers routing violations, see $report_dir/5_3_eco_drc.rpt"
+}
+save_stage 5_3_eco

@@ -1,0 +1,131 @@
+# Engineering change plan
+
+source flow/common/setup.tcl
+source flow/$level/scan.tcl
+
+# Read the detailed route with the typical corner too, at which sign-off
+# judges the clock pins' slew. Extraction rewrites the wires it measures,
+# which the detailed router then reads as hundreds of thousands of faults,
+# so this session only plans the change and eco.tcl makes it on a fresh
+# copy of the database.
+progress "engineering change plan of $top"
+set eco_corners [concat $timing_corners typical]
+read_kit $eco_corners
+read_db $build_dir/5_2_route.odb
+apply_dont_use
+apply_rc
+set_thread_count $::env(THREADS)
+
+# Extract the routed wires, as the final stage does
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_before.spef
+proc read_parasitics {} {
+  global build_dir eco_corners
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build_dir/5_3_eco_before.spef
+  }
+}
+read_flow_constraints 1 read_parasitics
+read_parasitics
+report_stage 5_3_eco_before
+
+# Limits of the change: clock pins over this slew at the typical corner,
+# and signal pins over this one at the slow corner, each a few percent
+# below sign-off's limits of 60 and 320 ps. Their drivers take the next
+# larger drive in these families, or else a buffer among the loads.
+set eco_clock_slew_ps 57.0
+set eco_signal_slew_ps 300.0
+set eco_upsizing {
+  BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f
+  ICGx5 ICGx6p67DC ICGx6p67DC ICGx8DC
+}
+
+# Next larger drive of a cell, or nothing
+proc larger_cell {master} {
+  global eco_upsizing
+  foreach {from to} $eco_upsizing {
+    if {[string match ${from}_* $master]} {
+      return [string map [list $from $to] $master]
+    }
+  }
+  return ""
+}
+
+# Late slew of a pin at the typical corner, in ps
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes typical $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "no slew in '$text'"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Database instance driving the net of a pin
+proc pin_driver {pin} {
+  set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [sta::sta_to_db_inst [get_cells -of_objects $output]]
+}
+
+set plan [open $build_dir/5_3_eco_plan.txt w]
+
+# Clock drivers whose sinks' slew at the typical corner leaves too little
+# margin, each given the next larger drive
+set clock_drivers [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [typical_slew $pin]
+  if {$slew <= $eco_clock_slew_ps} {
+    continue
+  }
+  set driver [pin_driver $pin]
+  dict set clock_drivers [$driver getName] $driver
+  progress [format "clock pin %s at %.1f ps, driven by %s" [get_full_name $pin] $slew [$driver getName]]
+}
+dict for {name driver} $clock_drivers {
+  set master [[$driver getMaster] getName]
+  set larger [larger_cell $master]
+  if {$larger eq ""} {
+    error "no larger cell than $master for clock driver $name"
+  }
+  puts $plan [list resize $name $larger]
+  progress "plan: clock driver $name from $master to $larger"
+}
+
+# Signal nets whose slew at the slow corner comes within the margin of the
+# limit. A larger drive where the family has one, else a buffer among the
+# loads; a delay cell keeps its delay that way, which its hold path needs.
+set_max_transition $eco_signal_slew_ps [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set text [sta::redirect_string_end]
+set signal_drivers [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins $name]
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  set driver [pin_driver $pin]
+  dict set signal_drivers [$driver getName] $driver
+  progress "signal pin $name over $eco_signal_slew_ps ps, driven by [$driver getName]"
+}
+dict for {name driver} $signal_drivers {
+  set master [[$driver getMaster] getName]
+  set larger [larger_cell $master]
+  if {$larger ne ""} {
+    puts $plan [list resize $name $larger]
+    progress "plan: driver $name from $master to $larger"
+  } else {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        puts $plan [list buffer [[$iterm getNet] getName]]
+        progress "plan: buffer on [[$iterm getNet] getName] among its loads, driver $name kept as $master"
+      }
+    }
+  }
+}
+close $plan
