@@ -209,10 +209,10 @@ ci:
 	@echo "ci: 4 passed, 0 failed"
 
 ci-bench-hsw_partition:
-	$(SIGNOFF) run signoff/hsw_partition.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_partition.ci
+	$(SIGNOFF) run signoff/hsw_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_partition.ci
 
 ci-bench-hsw_top:
-	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_top.ci
+	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_top.ci
 
 ci-flow:
 	$(MAKE) place-hsw_partition check-floorplan-hsw_partition early-hsw_partition

@@ -113,7 +113,16 @@ foreach name $partitions {
       south {set across [list $y1 [expr {$y1 + $strip}]]}
       north {set across [list [expr {$y2 - $strip}] $y2]}
     }
+    # The corner square, where the two pin edges meet, stays open: the
+    # strip of one edge must not cover the pins of the other
     set span [expr {$edge in {west east} ? [list $y1 $y2] : [list $x1 $x2]}]
+    set near_edges [expr {$edge in {west east} ? {south north} : {west east}}]
+    if {[lindex $near_edges 0] in [dict get $pin_edges $quadrant]} {
+      lset span 0 [expr {[lindex $span 0] + $strip}]
+    }
+    if {[lindex $near_edges 1] in [dict get $pin_edges $quadrant]} {
+      lset span 1 [expr {[lindex $span 1] - $strip}]
+    }
     if {$low eq ""} {
       set pieces [list $span]
     } else {
@@ -138,6 +147,28 @@ foreach name $partitions {
   }
 }
 progress "blocked [llength $block_levels] layers over the partitions, less their pin strips"
+
+# Keep the top's M5 wires a band away from each partition's pin edges
+# The partitions' M5 straps reach their outline, and top wires that came
+# down to a pin there ended within spacing of a strap's end, which the
+# detailed router could not mend. The pins are reached on M3 and M4 across
+# the band.
+set band [expr {round(0.3 * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name $partitions {
+  regexp {_(ne|nw|sw|se)$} $name -> quadrant
+  lassign [box_of_instance $name] x1 y1 x2 y2
+  foreach edge [dict get $pin_edges $quadrant] {
+    switch $edge {
+      west {set box [list [expr {$x1 - $band}] $y1 $x1 $y2]}
+      east {set box [list $x2 $y1 [expr {$x2 + $band}] $y2]}
+      south {set box [list $x1 [expr {$y1 - $band}] $x2 $y1]}
+      north {set box [list $x1 $y2 $x2 [expr {$y2 + $band}]]}
+    }
+    odb::dbObstruction_create [ord::get_db_block] $m5 {*}$box
+  }
+}
+progress "M5 kept 0.3 um from the partitions' pin edges"
 
 # Register-file columns across the vertical arm, west to east
 # Pairs face each other across a channel (MY pins east, R0 pins west), and

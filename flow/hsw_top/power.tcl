@@ -44,3 +44,79 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
+
+# Move west-edge pins off the M6 straps
+# The pin placer does not see the grid, which is built after it, and put
+# scan_in[1] on the M6 strap at y = 85.14 um, a short that the detailed
+# router could not mend. Each M6 pin within a spacing of a strap moves to
+# the nearest free M6 track of the horizontal arm.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set clearance [expr {[$m6 getSpacing] + [$m6 getWidth]}]
+set busy {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m6 && [$shape xMin] <= 0} {
+        lappend busy [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
+      }
+    }
+  }
+}
+set west_m6_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m6 && [$box xMin] <= 0} {
+        lappend west_m6_pins [list $bterm $box]
+        lappend busy [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+      }
+    }
+  }
+}
+proc free_at {y half busy} {
+  foreach interval $busy {
+    lassign $interval low high
+    if {$y + $half > $low && $y - $half < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+set tracks [[$block findTrackGrid $m6] getGridY]
+set moved 0
+foreach entry $west_m6_pins {
+  lassign $entry bterm box
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set half [expr {([$box yMax] - [$box yMin]) / 2}]
+  set centre [expr {([$box yMax] + [$box yMin]) / 2}]
+  set own [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+  set others [lsearch -all -inline -not -exact $busy $own]
+  if {[free_at $centre $half $others]} {
+    continue
+  }
+  set best ""
+  foreach track $tracks {
+    if {$track - $half < ($arm_south + 0.5) * $dbu || $track + $half > ($arm_north - 0.5) * $dbu} {
+      continue
+    }
+    if {[free_at $track $half $others] && ($best eq "" || abs($track - $centre) < abs($best - $centre))} {
+      set best $track
+    }
+  }
+  if {$best eq ""} {
+    error "no free M6 track on the west edge for [$bterm getName]"
+  }
+  place_pin -pin_name [$bterm getName] -layer M6 \
+    -location [list [expr {double([$box xMax] - [$box xMin]) / 2 / $dbu}] [expr {double($best) / $dbu}]] \
+    -pin_size [list [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double(2 * $half) / $dbu}]] \
+    -force_to_die_boundary
+  set busy [lsearch -all -inline -not -exact $busy $own]
+  lappend busy [list [expr {$best - $half - $clearance}] [expr {$best + $half + $clearance}]]
+  incr moved
+  progress [format "moved %s off an M6 strap to y = %.3f um" [$bterm getName] [expr {double($best) / $dbu}]]
+}
+progress "$moved west pins moved off the M6 straps"

@@ -15,6 +15,8 @@ metals = {
     "M3": (30, 0, 0xd45a4a),
     "M4": (40, 0, 0x3aa55a),
     "M5": (50, 0, 0xe0a020),
+    "M6": (60, 0, 0x9a4ad4),
+    "M7": (70, 0, 0x707070),
 }
 
 # Draw every level of the hierarchy, metal only, without cell frames
