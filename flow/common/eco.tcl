@@ -19,8 +19,9 @@ if {![grt::have_routes]} {
 # Keep the global route in step with the edits
 global_route -start_incremental
 
-# Make the planned edits: each resize swaps the master in place, and each
-# buffer goes to the centre of its net's loads and drives them all
+# Make the planned edits: each resize swaps the master in place, each
+# buffer goes to the centre of its net's loads and drives them all, and
+# each delay cell goes beside its endpoint and drives that pin alone
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set changed {}
 set channel [open $build_dir/5_3_eco_plan.txt r]
@@ -65,6 +66,22 @@ foreach line $lines {
     lappend changed $buffer
     progress [format "buffered %s for %d loads at (%.1f, %.1f) um" $name [llength $loads] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  } elseif {$kind eq "delay"} {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $argument]
+    set net [$iterm getNet]
+    set index [llength $changed]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $line 3]] eco_delay$index]
+    set output [odb::dbNet_create $block eco_delay_net$index]
+    $iterm disconnect
+    $iterm connect $output
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $output
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend changed $delay
+    progress "delay cell [lindex $line 3] ahead of $name/$argument"
   } else {
     error "unknown edit '$line' in $build_dir/5_3_eco_plan.txt"
   }

@@ -128,4 +128,34 @@ dict for {name driver} $signal_drivers {
     }
   }
 }
+# Hold at the fast corner within 2 ps of failing, where the endpoint's
+# setup has room: a delay cell ahead of the endpoint's pin. Timing repair
+# at global route leaves a few such endpoints, such as the warp port's
+# clock gate enables, whose gates the clock stage delays.
+set eco_hold_margin_ps 2.0
+set eco_setup_room_ps 60.0
+set eco_delay_cell HB1xp67_ASAP7_75t_R
+# Read every path before asking for setup slack, which times again and
+# frees the paths (reading one afterwards crashed the timer)
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin_ps \
+  -group_path_count 200 -endpoint_path_count 1] {
+  lappend hold_ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+foreach entry $hold_ends {
+  lassign $entry pin slack
+  if {[get_property $pin is_port]} {
+    error [format "hold slack %.1f ps at the port %s, which a delay cell cannot mend here" $slack [get_full_name $pin]]
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < $eco_setup_room_ps} {
+    error [format "hold slack %.1f ps at %s, whose setup slack of %.1f ps leaves no room" $slack [get_full_name $pin] $setup]
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set pin_name [get_property $pin lib_pin_name]
+  puts $plan [list delay [$inst getName] $pin_name $eco_delay_cell]
+  progress [format "plan: %s ahead of %s/%s, hold slack %.1f ps, setup slack %.1f ps" $eco_delay_cell \
+    [$inst getName] $pin_name $slack $setup]
+}
+
 close $plan
