@@ -50,6 +50,17 @@ the following on every warp.
 * No port accepts a transfer while its domain is in reset, and every run
   drains all outstanding hits at its end.
 
+Besides the bench's own checks, the RTL carries immediate assertions on its
+internal invariants, such as the dispatch unit's registered free-slot
+comparisons and the gather's grant and lane counts. They fail a run like
+any other check. Each module arms its assertions only after it has seen
+its reset asserted, because the gate-level runs of sign-off start every
+register from a random value. The two plain output stages of a reset
+synchronizer can then show reset released before any reset has reached the
+logic, and an unarmed assertion failed at the first clock edge of every
+such run. Synthesis removes the arming flag, since only assertions read
+it.
+
 Some checks need a particular state and run only where a test sets it up.
 
 * With the warp port stalled and more candidates than warp slots, exactly
