@@ -53,7 +53,9 @@ pdngen
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
-set clearance [expr {[$m6 getSpacing] + [$m6 getWidth]}]
+# The straps are wide metal, whose spacing exceeds the layer's minimum: a
+# pin moved at the minimum spacing plus a width still broke it by 16 nm.
+set clearance [expr {round(0.2 * $dbu)}]
 set busy {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
