@@ -237,12 +237,14 @@ progress "placed 8 warp buffer macros in the north arm"
 # buffers there, which keeps the arm a plain channel.
 create_blockage -soft -region [list $arm_east $arm_south $die_width $arm_north]
 
-# Thin out the west arm's last 15 um before the junction
-# The western partitions' pins meet there, with the register block's logic
-# around them. Filled as densely as the rest of the spine, that stretch left
-# the detailed router about 20 shorts on M1 and M2 after ten passes.
+# Keep the west arm's last 15 um before the junction free during global
+# placement. The western partitions' pins meet there, with the register
+# block's logic around them. Filled as densely as the rest of the spine,
+# that stretch left the detailed router about 20 shorts on M1 and M2 after
+# ten passes. A partial blockage of 40% there made the legalizer take the
+# taps under it as outside the rows.
 set junction_room 15.0
-create_blockage -region [list [expr {$arm_west - $junction_room}] $arm_south $arm_west $arm_north] -max_density 40
+create_blockage -soft -region [list [expr {$arm_west - $junction_room}] $arm_south $arm_west $arm_north]
 
 # Keep a strip in front of each register-file pin edge free during global
 # placement, for the hold buffers that its inputs need after the clock tree
