@@ -4,3 +4,4 @@ trial_netlist,hsw_partition,4_cts,45.6,0.0,8.1,n/a (not routed),n/a (not routed)
 partition_route_dense_corner,hsw_partition,5_2_route (stopped),0.9,0.0,7.8,0,446,3877,"SS setup and FF hold at global route; detailed route stopped after 25 passes with all violations within 12 um of the pin corner; area is standard cells (design area less macros)"
 partition_first_pass_1,hsw_partition,signoff,56.7,0.0,5.7,0,0,3845,"extracted, SS setup and FF hold; SIGNOFF FAIL on ir (1.049%), clock slew (63.6 ps at TT), slew (5 pins) and gatesim (top RTL assertion); see partition_first_pass.rst"
 partition_first_pass,hsw_partition,signoff,49.1,0.0,8.2,0,0,3833,"make signoff from stale stamps, 47 min; extracted, SS setup and FF hold; latency 170.6 ps, skew 52.9 ps, IR 0.53%, SLVT 0.04%, utilization 60.9%; SIGNOFF FAIL on gatesim (top RTL assertion, pending) and record"
+first_full_pass_partition,hsw_partition,signoff,32.9,0.0,6.8,0,0,3863,"make gds-hsw_partition views-hsw_partition on eight threads, engineering change of 2 clock drivers and 5 buffers; extracted, SS setup and FF hold; latency 172.2 ps, skew 55.5 ps, clock slew 54.4 ps at TT, IR 0.53%, SLVT 0.1%, utilization 61.4%; SIGNOFF PASS; see first_full_pass.rst"

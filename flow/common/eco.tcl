@@ -50,6 +50,17 @@ foreach line $lines {
         incr sum_y $y
       }
     }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set box [$bterm getBBox]
+        lappend loads $bterm
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $loads]} {
+      error "net $name has no loads to buffer"
+    }
     set index [llength $changed]
     set buffer [odb::dbInst_create $block $buffer_master eco_buffer$index]
     set output [odb::dbNet_create $block eco_net$index]

@@ -100,7 +100,7 @@ set_max_transition $eco_signal_slew_ps [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -scenes slow
 set text [sta::redirect_string_end]
-set signal_drivers [dict create]
+set signal_nets [dict create]
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
     continue
@@ -110,24 +110,23 @@ foreach line [split $text "\n"] {
     continue
   }
   set driver [pin_driver $pin]
-  dict set signal_drivers [$driver getName] $driver
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set signal_nets [$net getName] $driver
   progress "signal pin $name over $eco_signal_slew_ps ps, driven by [$driver getName]"
 }
-dict for {name driver} $signal_drivers {
+dict for {net_name driver} $signal_nets {
+  set name [$driver getName]
   set master [[$driver getMaster] getName]
   set larger [larger_cell $master]
   if {$larger ne ""} {
     puts $plan [list resize $name $larger]
     progress "plan: driver $name from $master to $larger"
   } else {
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        puts $plan [list buffer [[$iterm getNet] getName]]
-        progress "plan: buffer on [[$iterm getNet] getName] among its loads, driver $name kept as $master"
-      }
-    }
+    puts $plan [list buffer $net_name]
+    progress "plan: buffer on $net_name among its loads, driver $name kept as $master"
   }
 }
+
 # Hold at the fast corner within 2 ps of failing, where the endpoint's
 # setup has room: a delay cell ahead of the endpoint's pin. Timing repair
 # at global route leaves a few such endpoints, such as the warp port's
