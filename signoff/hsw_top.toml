@@ -83,6 +83,12 @@ lef = "$partition_views/hsw_partition.lef"
 gds = "build/hsw_partition/6_final.gds"
 lib = { slow = "$partition_views/hsw_partition_slow.lib", typical = "$partition_views/hsw_partition_typical.lib", fast = "$partition_views/hsw_partition_fast.lib" }
 
+# Register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map is word-aligned, so address bits 1:0 are ignored, and the widest writable field is TIMEOUT's bits 15:0, so write data bits 31:16 are ignored, as the interface's register map says"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"

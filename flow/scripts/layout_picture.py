@@ -5,7 +5,7 @@ import sys
 
 import klayout.lay
 
-# GDS in, PNG out
+# GDS in, PNG out, and optionally a comma-separated list of layers
 gds_file, png_file = sys.argv[1], sys.argv[2]
 size = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 
@@ -18,6 +18,11 @@ metals = {
     "M6": (60, 0, 0x9a4ad4),
     "M7": (70, 0, 0x707070),
 }
+
+# Keep the layers named, if a list is given
+if len(sys.argv) > 4:
+    names = sys.argv[4].split(",")
+    metals = {name: metals[name] for name in names}
 
 # Draw every level of the hierarchy, metal only, without cell frames
 print(f"layout picture of {gds_file}", flush=True)
