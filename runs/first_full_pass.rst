@@ -254,10 +254,59 @@ net of a partition that drove one slow net, 309 nets, and stopped on an
 output net with no instance loads. It now buffers the slow nets alone,
 and counts output ports among a net's loads.
 
+The change routed again to no violations. The final database, timed on
+extracted parasitics at both corners, had setup +22.0 ps at SS and hold
++0.2 ps at FF, 29,035 cells, SLVT 10.7%, and register clock arrival from
+68.8 to 407.1 ps at SS, ``reg_clk``'s registers included.
+
+.. image:: full_pass_top.png
+   :width: 480
+
+The picture shows the routed top on M2 and M3 alone, below its power mesh:
+the partitions in the quadrants and the register files (white) in the
+vertical arm.
+
+The top's sign-off run (``signoff run signoff/hsw_top.toml -j 8 --record``)
+failed three checks:
+
+.. code-block:: text
+
+   fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1], reg_wdata[16], reg_wdata[17], reg_wdata[18] and 13 more
+   fail slew/func/TT: 124.86 ps (at most 60), u_intake_fifo.row_data[342]$_DFFE_PP_/CLK; 30 of 5246 pins over
+   fail synth/test=workload: fails from seed1, seed2, seed3: %Error: hsw_read_scheduler.sv:205: Assertion failed in hsw_top_tb.dut.u_u_partition_sw.u_read_scheduler1: read granted with nothing pending
+
+Every other check that had finished when this record was written passed:
+lock, placement, size, grid, design, parasitics, electrical, slack (42
+items), equiv, corners, crossings, bench, macros, exceptions, constrained,
+sdc, coverage, routing, power, rtl, lvs, ir and drc. Static drop was 1.40%
+on VDD and 1.73% on VSS (limit 2%), fed at the 80 and 72 points of
+``power.sources``.
+
+The unread inputs are the register port's ignored address and write-data
+bits, and are now listed under ``[[allow]]`` with that reason. The clock
+slew comes from one leaf, ``clkbuf_leaf_290``, that carries 111.5 fF with
+two register files' clock pins hung on it, and the change stage's larger
+drive did not bring it under the limit. The gate-level miss is in the
+bench's view of the RTL: from a random start, a partition's reset register
+in the top can read low for one cycle, which arms the partition's
+assertions while the top's grant registers still hold random values. The
+final netlist passed all ten runs. Arming after eight cycles of reset made
+all twenty runs pass, but it also moved the synthesized top from 24,807 to
+25,086 cells, so it was taken back and waits for the next rebuild of both
+levels. The three misses are pending rows.
+
+The level report (``make check-level-report``) on both final databases
+printed ``LEVEL REPORT PASS``: SLVT 0.1% in the partition and 10.7% at the
+top (limit 32%), utilization 59.0% and 44.1% as it counts them, and plain
+channels of 11.976 um between the partitions (limit 12 um).
+
 What was not checked
 --------------------
 
-The top's final database, GDS and sign-off run, and therefore its
-extracted timing, static IR drop, DRC and LVS, were not reached in this
-record. Nor were the flat timing of both levels and the level report, which
-read the top's final netlist and parasitics.
+The mutants of the top and the checks after them had not finished when
+this record was written. The flat timing check across both levels read
+both netlists and parasitics but stopped, as it must, because 396 driven
+nets had no parasitics and 1,927 only part of them, most of them on the
+partitions' boundary, where the top's SPEF and the partition's meet; its
+figures are therefore not given. The partition's layout was not checked
+against its abstract at the top.
