@@ -275,10 +275,17 @@ failed three checks:
    fail slew/func/TT: 124.86 ps (at most 60), u_intake_fifo.row_data[342]$_DFFE_PP_/CLK; 30 of 5246 pins over
    fail synth/test=workload: fails from seed1, seed2, seed3: %Error: hsw_read_scheduler.sv:205: Assertion failed in hsw_top_tb.dut.u_u_partition_sw.u_read_scheduler1: read granted with nothing pending
 
-Every other check that had finished when this record was written passed:
-lock, placement, size, grid, design, parasitics, electrical, slack (42
-items), equiv, corners, crossings, bench, macros, exceptions, constrained,
-sdc, coverage, routing, power, rtl, lvs, ir and drc. Static drop was 1.40%
+Every other check passed: lock, placement, size, grid, design,
+parasitics, electrical, slack (42 items, setup +22.1 ps and hold +0.2 ps),
+equiv, corners, crossings, bench, macros, exceptions, constrained, sdc,
+coverage, routing, power (246.1 mW with the four partitions), rtl, lvs,
+ir, drc, mutants (28 of 30 and 17 of 20), levels and goals. The tool's own
+last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hsw_top (not signed off): 26 passed; failed: gatesim, structure, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+ Static drop was 1.40%
 on VDD and 1.73% on VSS (limit 2%), fed at the 80 and 72 points of
 ``power.sources``.
 
@@ -303,8 +310,7 @@ channels of 11.976 um between the partitions (limit 12 um).
 What was not checked
 --------------------
 
-The mutants of the top and the checks after them had not finished when
-this record was written. The flat timing check across both levels read
+The flat timing check across both levels read
 both netlists and parasitics but stopped, as it must, because 396 driven
 nets had no parasitics and 1,927 only part of them, most of them on the
 partitions' boundary, where the top's SPEF and the partition's meet; its

@@ -16,3 +16,21 @@ hsw_partition,setup_slack_ns,0.032858
 hsw_partition,synth_cells,26026
 hsw_partition,timed_endpoints,16374
 hsw_partition,wire_length_um,156960
+hsw_top,bench_intake_hits_per_cycle,2
+hsw_top,bench_warp_interval_cycles,16
+hsw_top,bench_winner_loop_cycles,11
+hsw_top,bench_workload_window_end_ns,9047
+hsw_top,bench_workload_window_start_ns,5205
+hsw_top,cell_area_um2,4235.55
+hsw_top,core_area_um2,41839.8
+hsw_top,die_area_um2,41839.8
+hsw_top,excepted_endpoints,384
+hsw_top,exceptions,10
+hsw_top,hold_slack_ns,0.000216
+hsw_top,max_delays_ns,1
+hsw_top,period_ns,1
+hsw_top,power_mw,246.067
+hsw_top,setup_slack_ns,0.022123
+hsw_top,synth_cells,24807
+hsw_top,timed_endpoints,26667
+hsw_top,wire_length_um,343801
