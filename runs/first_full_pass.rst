@@ -316,3 +316,10 @@ nets had no parasitics and 1,927 only part of them, most of them on the
 partitions' boundary, where the top's SPEF and the partition's meet; its
 figures are therefore not given. The partition's layout was not checked
 against its abstract at the top.
+
+The top's placement did not repeat. Synthesis, floorplan and placement
+were run again from the same inputs on eight threads after the routed
+top was finished, and placement gave 26,632 cells, 9.1% SLVT and +88.0 ps
+at SS, where the run recorded here gave 26,413 cells, 11.7% and +104.4 ps.
+The routed top comes from the first placement. Why the placer differs
+between runs of the same inputs was not found.
