@@ -53,13 +53,16 @@ the following on every warp.
 Besides the bench's own checks, the RTL carries immediate assertions on its
 internal invariants, such as the dispatch unit's registered free-slot
 comparisons and the gather's grant and lane counts. They fail a run like
-any other check. Each module arms its assertions only after it has seen
-its reset asserted, because the gate-level runs of sign-off start every
-register from a random value. The two plain output stages of a reset
-synchronizer can then show reset released before any reset has reached the
-logic, and an unarmed assertion failed at the first clock edge of every
-such run. Synthesis removes the arming flag, since only assertions read
-it.
+any other check. Each module arms its assertions only after its reset has
+been asserted for eight cycles in a row, because the gate-level runs of
+sign-off start every register from a random value. The plain stages of a
+reset synchronizer, and the top's reset registers in front of each
+partition, can then show reset asserted or released for a cycle before
+any reset has reached the logic. Armed on the first such cycle, an
+assertion in a partition failed every gate-level run of the top's
+synthesized netlist while the top's grant registers still held random
+values. A true reset lasts longer than eight cycles. Only assertions read
+the arming counter and flag.
 
 Some checks need a particular state and run only where a test sets it up.
 

@@ -34,18 +34,26 @@ module hsw_warp_control
   output logic [KEY_BITS-1:0] launch_key
 );
 
-  // Arm the checks at the first reset
-  // The reset synchronizer's last stages start from a random state in
-  // simulation, so reset can read as released before it was ever applied.
-  // Only the assertions read this flag, so synthesis removes it.
+  // Arm the checks after eight cycles of reset
+  // Registers start from a random state in gate-level simulation, the reset
+  // synchronizer's plain stages and the reset registers behind them too, so
+  // reset can read as applied for a cycle or two before it ever was. A true
+  // reset lasts longer. Only the assertions read these flags, so synthesis
+  // removes them.
   logic checks_armed;
+  logic [2:0] reset_cycles;
 
   initial begin
     checks_armed = 1'b0;
+    reset_cycles = 3'd0;
   end
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end

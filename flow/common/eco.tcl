@@ -77,6 +77,36 @@ foreach line $lines {
     lappend changed $buffer
     progress [format "buffered %s for %d loads at (%.1f, %.1f) um" $name [llength $loads] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  } elseif {$kind eq "isolate"} {
+    set net [$block findNet $name]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set index [llength $changed]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $argument] eco_clock_buffer$index]
+    set output [odb::dbNet_create $block eco_clock_net$index]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed $buffer
+    progress [format "gave the %d macro clock pins of %s a %s at (%.1f, %.1f) um" [llength $loads] $name \
+      $argument [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   } elseif {$kind eq "delay"} {
     set inst [$block findInst $name]
     set iterm [$inst findITerm $argument]

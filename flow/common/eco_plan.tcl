@@ -36,6 +36,7 @@ report_stage 5_3_eco_before
 # larger drive in these families, or else a buffer among the loads.
 set eco_clock_slew_ps 57.0
 set eco_signal_slew_ps 300.0
+set eco_clock_buffer BUFx12f_ASAP7_75t_L
 set eco_upsizing {
   BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f
   ICGx5 ICGx6p67DC ICGx6p67DC ICGx8DC
@@ -74,6 +75,7 @@ set plan [open $build_dir/5_3_eco_plan.txt w]
 # Clock drivers whose sinks' slew at the typical corner leaves too little
 # margin, each given the next larger drive
 set clock_drivers [dict create]
+set register_over [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set slew [typical_slew $pin]
   if {$slew <= $eco_clock_slew_ps} {
@@ -81,9 +83,33 @@ foreach pin [sta::all_registers -clock_pins] {
   }
   set driver [pin_driver $pin]
   dict set clock_drivers [$driver getName] $driver
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    dict set register_over [$driver getName] 1
+  }
   progress [format "clock pin %s at %.1f ps, driven by %s" [get_full_name $pin] $slew [$driver getName]]
 }
 dict for {name driver} $clock_drivers {
+
+  # A leaf whose registers are slow and which also clocks macros gives the
+  # macros a buffer of their own beside them. At the top, a leaf with two
+  # register files hung on it carried 111.5 fF and gave its registers
+  # 124.9 ps at TT even after the next larger drive.
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set macro_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      incr macro_loads
+    }
+  }
+  if {$macro_loads && [dict exists $register_over $name]} {
+    puts $plan [list isolate [$net getName] $eco_clock_buffer]
+    progress "plan: $macro_loads macro clock pins on [$net getName] moved to a $eco_clock_buffer of their own"
+    continue
+  }
   set master [[$driver getMaster] getName]
   set larger [larger_cell $master]
   if {$larger eq ""} {

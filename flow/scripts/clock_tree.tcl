@@ -96,7 +96,10 @@ proc ungated_buffer {net} {
 }
 
 # Hang each macro clock pin on the ungated leaf net, of registers or of
-# clock gates, whose buffer lies nearest the pin
+# clock gates, whose buffer lies nearest the pin and which clocks no other
+# macro yet. At the top, two register files on one leaf gave its 28
+# registers 124.9 ps of clock slew at the typical corner, where sign-off
+# allows 60 ps.
 proc hang_on_nearest_leaves {pins} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -117,12 +120,16 @@ proc hang_on_nearest_leaves {pins} {
     }
   }
 
-  # Nearest leaf buffer of each pin
+  # Nearest free leaf buffer of each pin
+  set taken [dict create]
   foreach iterm $pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best_net ""
     set best_distance 0
     dict for {name driver} $leaf_drivers {
+      if {[dict exists $taken $name]} {
+        continue
+      }
       lassign [$driver getAvgXY] found x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best_net eq "" || $distance < $best_distance} {
@@ -131,8 +138,9 @@ proc hang_on_nearest_leaves {pins} {
       }
     }
     if {$best_net eq ""} {
-      error "no ungated leaf net for [[$iterm getInst] getName]"
+      error "no free ungated leaf net for [[$iterm getInst] getName]"
     }
+    dict set taken $best_net 1
     $iterm connect [$block findNet $best_net]
     progress [format "%s %s on %s, whose buffer is %.1f um away" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] $best_net [expr {double($best_distance) / $dbu}]]
