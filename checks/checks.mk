@@ -39,9 +39,9 @@ define flat_timing
 	for corner in slow fast; do \
 	  kit=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 	  env FLAT_CORNER=$$corner FLAT_PARTITION_NETLIST=$(2) FLAT_TOP_NETLIST=$(3) \
-	    FLAT_PARTITION_SPEF=$(subst KIT,$$kit,$(strip $(4))) FLAT_TOP_SPEF=$(subst KIT,$$kit,$(strip $(5))) $(strip $(6)) \
+	    FLAT_PARTITION_SPEF=$(subst KIT,$$kit,$(strip $(4))) FLAT_TOP_SPEF=$(subst KIT,$$kit,$(strip $(5))) FLAT_MERGED_SPEF=$(1)/$$kit.spef $(strip $(6)) \
 	    $(STA) checks/flat_timing.tcl 2>&1 | tee $(1)/$$corner.log \
-	    | grep -E '^(flat:|FLAT|[a-z_]+_ps )' || status=1; \
+	    | grep -E '^(flat:|merge:|FLAT|[a-z_]+_ps )' || status=1; \
 	done; \
 	exit $$status
 endef

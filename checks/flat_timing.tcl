@@ -101,30 +101,94 @@ foreach instance $partitions {
 set all_pins [sta::network_leaf_pin_count]
 progress "linked hsw_top: [sta::network_leaf_instance_count] cells, $all_pins pins"
 
-# Read each level's parasitics, the partition's once for each copy
-if {$partition_spef in $spef_files} {
+# Read the parasitics. With both levels' files, join each net that crosses
+# a partition's edge into one, since read apart the pieces leave every such
+# driver without the wire to its loads on the other level. A dry run with
+# one file reads it alone, the partition's once for each copy.
+set merged_spef [setting FLAT_MERGED_SPEF build/checks/flat/$kit.spef]
+if {[llength $spef_files] == 2} {
+  file mkdir [file dirname $merged_spef]
+  if {[catch {exec [setting PYTHON python3] checks/merge_spef.py --top $top_spef --partition $partition_spef \
+      --instances [join $partitions ,] --output $merged_spef >@ stdout 2>@ stderr}]} {
+    finish 0 "the parasitics of the two levels could not be joined"
+  }
+  read_spef $merged_spef
+  progress "read $merged_spef"
+} elseif {$partition_spef in $spef_files} {
   foreach instance $partitions {
     read_spef -path $instance $partition_spef
   }
   progress "read $partition_spef for each of the four partitions"
-}
-if {$top_spef in $spef_files} {
+} elseif {$top_spef in $spef_files} {
   read_spef $top_spef
   progress "read $top_spef"
 }
 
-# Count the drivers whose nets no parasitics reached
+# Count the drivers whose nets no parasitics reached. A driver without
+# loads, such as an unread input port, a dummy clock load or an unread
+# memory output, has no wire to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+set section ""
+set unannotated {}
+set partial {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated_count]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial_count]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    lappend $section $name
+  } elseif {[regexp {^  (\S+)$} $line -> name] && $section eq "partial"} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    finish 0 "unparsed line of report_parasitic_annotation: '$line'"
+  }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]} {
   finish 0 "report_parasitic_annotation gave no count"
 }
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-progress "$unannotated unannotated and $partial partially unannotated drivers"
-if {!$dry && ($unannotated > 0 || $partial > 0)} {
-  report_parasitic_annotation -report_unannotated
-  finish 0 "parasitics miss [expr {$unannotated + $partial}] driven nets; check the SPEF files and the -path names"
+if {$unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+  finish 0 "report_parasitic_annotation listed other counts than it found"
+}
+set loadless 0
+set missed {}
+foreach name $unannotated {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    finish 0 "report_parasitic_annotation named $name, which is no pin or port"
+  }
+  # Count leaf loads across the hierarchy. An unconnected pin's net reads
+  # as NULL.
+  set loads 0
+  if {$net ni {"" NULL}} {
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set connected [$iterator next]
+      if {[get_full_name $connected] ne $name && [get_property $connected direction] eq "input"
+          && ![get_property $connected is_hierarchical]} {
+        incr loads
+      }
+    }
+    $iterator finish
+  }
+  if {$loads == 0} {
+    incr loadless
+  } else {
+    lappend missed $name
+  }
+}
+progress "$unannotated_count unannotated drivers, $loadless of them without loads, and $partial_count partially unannotated"
+if {!$dry && ([llength $missed] || $partial_count)} {
+  foreach name [concat $missed $partial] {
+    progress "no parasitics reach the loads of $name"
+  }
+  finish 0 "parasitics miss [expr {[llength $missed] + $partial_count}] driven nets; check the SPEF files and the instance names"
 }
 
 # Constraints of the functional mode, with the clocks propagated through the built trees
@@ -173,6 +237,10 @@ lassign [lindex $midpoints 0] earliest earliest_pin
 lassign [lindex $midpoints end] last last_pin
 set skew [expr {$last - $earliest}]
 progress "core_clk reaches [llength $latest] registers, $inside of them inside the partitions"
+foreach entry [concat [lrange $midpoints 0 4] [lrange $midpoints end-4 end]] {
+  lassign $entry midpoint pin
+  progress [format "clock midpoint %.1f ps at %s" $midpoint $pin]
+}
 
 # Figures against the limits
 set failures {}
