@@ -1,6 +1,7 @@
 # Engineering change stage
 
 source flow/common/setup.tcl
+source flow/scripts/clock_tree.tcl
 source flow/$level/scan.tcl
 
 # Read the detailed route, which the plan's session measured
@@ -40,22 +41,14 @@ foreach line $lines {
   } elseif {$kind eq "buffer"} {
     set net [$block findNet $name]
     set loads {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
         lappend loads $iterm
-        incr sum_x $x
-        incr sum_y $y
       }
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        set box [$bterm getBBox]
         lappend loads $bterm
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
     if {![llength $loads]} {
@@ -70,12 +63,19 @@ foreach line $lines {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {$sum_y / [llength $loads]}]
+
+    # Place the buffer beside the driver, so that it drives the wire. Among
+    # the loads, a hold cell still drove the wire, and one such change cost
+    # the partition 62 ps of setup at the slow corner.
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "net $name has no driving cell to buffer"
+    }
+    lassign [$driver getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend changed $buffer
-    progress [format "buffered %s for %d loads at (%.1f, %.1f) um" $name [llength $loads] \
+    progress [format "buffered %s for %d loads at (%.1f, %.1f) um, beside its driver" $name [llength $loads] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   } elseif {$kind eq "isolate"} {
     set net [$block findNet $name]

@@ -33,7 +33,7 @@ report_stage 5_3_eco_before
 # Limits of the change: clock pins over this slew at the typical corner,
 # and signal pins over this one at the slow corner, each a few percent
 # below sign-off's limits of 60 and 320 ps. Their drivers take the next
-# larger drive in these families, or else a buffer among the loads.
+# larger drive in these families, or else a buffer beside the driver.
 set eco_clock_slew_ps 57.0
 set eco_signal_slew_ps 300.0
 set eco_clock_buffer BUFx12f_ASAP7_75t_L
@@ -120,8 +120,8 @@ dict for {name driver} $clock_drivers {
 }
 
 # Signal nets whose slew at the slow corner comes within the margin of the
-# limit. A larger drive where the family has one, else a buffer among the
-# loads; a delay cell keeps its delay that way, which its hold path needs.
+# limit. A larger drive where the family has one, else a buffer beside the
+# driver; a delay cell keeps its cell that way, which its hold path needs.
 set_max_transition $eco_signal_slew_ps [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -scenes slow
@@ -149,15 +149,17 @@ dict for {net_name driver} $signal_nets {
     progress "plan: driver $name from $master to $larger"
   } else {
     puts $plan [list buffer $net_name]
-    progress "plan: buffer on $net_name among its loads, driver $name kept as $master"
+    progress "plan: buffer on $net_name beside its driver, $name kept as $master"
   }
 }
 
-# Hold at the fast corner within 2 ps of failing, where the endpoint's
+# Hold at the fast corner within 8 ps of failing, where the endpoint's
 # setup has room: a delay cell ahead of the endpoint's pin. Timing repair
 # at global route leaves a few such endpoints, such as the warp port's
-# clock gate enables, whose gates the clock stage delays.
-set eco_hold_margin_ps 2.0
+# clock gate enables, whose gates the clock stage delays. Timed flat with
+# the top, paths inside a block lose a few ps of hold, which the margin
+# leaves room for.
+set eco_hold_margin_ps 8.0
 set eco_setup_room_ps 60.0
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 # Read every path before asking for setup slack, which times again and

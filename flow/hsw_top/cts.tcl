@@ -14,7 +14,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Take the partitions' and register files' clock pins off the clock net.
 # The tree builder would balance them as sinks of their own, where a
 # partition's registers lie a whole partition tree behind its pin and a
-# register file belongs on the registers' leaves.
+# register file belongs with the registers' leaves.
 set partition_pins {}
 set memory_pins {}
 foreach inst [$block getInsts] {
@@ -89,8 +89,65 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $clock_root_buffer -buf_list
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 progress "clock trees built"
 
-# Hang each register file clock pin on the nearest ungated leaf net
-hang_on_nearest_leaves $memory_pins
+# Clock port that a clock buffer's input reaches through buffers alone
+proc clock_source_port {driver} {
+  set net [[[$driver getInst] findITerm A] getNet]
+  while {![llength [$net getBTerms]]} {
+    set net [[[[net_driver $net] getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Give each register file clock pin a buffer of its own beside it, of the
+# leaf buffers' cell and fed by the net above the nearest core_clk leaf of
+# registers, so that the register file is clocked with that leaf's
+# registers. Hung on a leaf itself, a register file's pins made the leaf's
+# registers up to 30 ps later than the rest, and on a clock gate's leaf a
+# pin came 60 ps ahead of them.
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaf_drivers [$net getName]]} {
+    continue
+  }
+  set driver [ungated_buffer $net]
+  if {$driver ne "" && [clock_source_port $driver] eq "core_clk"} {
+    dict set leaf_drivers [$net getName] $driver
+  }
+}
+set index 0
+foreach iterm $memory_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {name driver} $leaf_drivers {
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [$best getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer$index]
+  set net [odb::dbNet_create $block memory_clock_net$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  progress [format "%s %s on a %s of its own, fed beside %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] \
+    [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+global_connect
+detailed_placement
 
 # Delay each clock gate's clock input until its registers are clocked with
 # the ungated ones, one buffer a round. The tree builder taps a gate early
