@@ -21,16 +21,16 @@ hsw_top,bench_warp_interval_cycles,16
 hsw_top,bench_winner_loop_cycles,11
 hsw_top,bench_workload_window_end_ns,9047
 hsw_top,bench_workload_window_start_ns,5205
-hsw_top,cell_area_um2,4235.55
+hsw_top,cell_area_um2,4217.31
 hsw_top,core_area_um2,41839.8
 hsw_top,die_area_um2,41839.8
 hsw_top,excepted_endpoints,384
 hsw_top,exceptions,10
-hsw_top,hold_slack_ns,0.000216
+hsw_top,hold_slack_ns,0.007705
 hsw_top,max_delays_ns,1
 hsw_top,period_ns,1
-hsw_top,power_mw,246.067
-hsw_top,setup_slack_ns,0.022123
-hsw_top,synth_cells,24807
+hsw_top,power_mw,245.497
+hsw_top,setup_slack_ns,0.043519
+hsw_top,synth_cells,25086
 hsw_top,timed_endpoints,26667
-hsw_top,wire_length_um,343801
+hsw_top,wire_length_um,332839

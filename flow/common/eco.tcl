@@ -164,11 +164,55 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# At a level that holds hardened partitions, destroy every other signal
+# wire too and route the whole level again on its guides. Routed again
+# alone, the top's changed nets along the 12 um channels between the
+# partitions kept 232 violations through 64 passes of the detailed router,
+# most of them shorts of the new buffers' long wires.
+if {[info exists block_names] && [llength $block_names]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+    }
+  }
+  progress "every signal wire destroyed, to be routed again on the global route's guides"
+}
+
+# Route them in detail. The router can stop on a pin of an untouched net
+# that has lost its access point (DRT-1231), as the top's first change
+# did on a scan enable pin 10 um and more from every changed cell. Such a
+# net's wires are then destroyed too and the route is run again, at most
+# three times.
 set markers 0
-if {[dict size $touched]} {
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -or_seed $route_seed \
-    -droute_end_iter $route_iterations -verbose 1
-  set markers [drt::detailed_route_num_drvs]
+for {set attempt 1} {[dict size $touched]} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -or_seed $route_seed \
+      -droute_end_iter $route_iterations -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    set markers [drt::detailed_route_num_drvs]
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $attempt == 3} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    dict set touched [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    progress "$pin has no access point, so [$net getName] is routed again too"
+  }
+  global_route -end_incremental
 }
 progress "[dict size $touched] nets routed again, $markers violations"
 if {[check_antennas -report_file $report_dir/5_3_antennas.txt]} {
