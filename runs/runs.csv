@@ -6,3 +6,5 @@ partition_first_pass_1,hsw_partition,signoff,56.7,0.0,5.7,0,0,3845,"extracted, S
 partition_first_pass,hsw_partition,signoff,49.1,0.0,8.2,0,0,3833,"make signoff from stale stamps, 47 min; extracted, SS setup and FF hold; latency 170.6 ps, skew 52.9 ps, IR 0.53%, SLVT 0.04%, utilization 60.9%; SIGNOFF FAIL on gatesim (top RTL assertion, pending) and record"
 first_full_pass_partition,hsw_partition,signoff,32.9,0.0,6.8,0,0,3863,"make gds-hsw_partition views-hsw_partition on eight threads, engineering change of 2 clock drivers and 5 buffers; extracted, SS setup and FF hold; latency 172.2 ps, skew 55.5 ps, clock slew 54.4 ps at TT, IR 0.53%, SLVT 0.1%, utilization 61.4%; SIGNOFF PASS; see first_full_pass.rst"
 first_full_pass_top,hsw_top,signoff,22.1,0.0,0.2,0,0,4236,"make gds-hsw_top on the partition's routed views, change of 11 clock leaves, 2 input buffers, 4 buffers and 1 delay cell; extracted, SS setup and FF hold; IR 1.40% VDD and 1.73% VSS, SLVT 10.7%; SIGNOFF FAIL on clocks (124.9 ps at TT), gatesim (synthesized netlist) and structure (unread inputs, since allowed); see first_full_pass.rst"
+rebuild_partition,hsw_partition,signoff,32.7,0.0,8.3,0,0,3861,"extracted, SS setup and FF hold; SIGNOFF PASS; skew 62.8 ps; see rebuild_pass.rst"
+rebuild_top,hsw_top,signoff,43.5,0.0,7.7,0,0,4217,"extracted on the partition's routed views, SS setup and FF hold; SIGNOFF PASS; flat timing skew 77.9 ps and insertion 390.5 ps at SS; see rebuild_pass.rst"
