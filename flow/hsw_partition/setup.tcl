@@ -9,13 +9,12 @@ set clock_period_ps 1000
 # Flavours that synthesis maps logic to
 set synth_flavours {L R}
 
-# Core, sized in flow/README.rst from the trial netlist, and the die around it
-set core_width 83.808
-set core_height 83.700
-set core_margin 0.54
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Core utilization at the start of placement, from which the floorplan
+# sizes the core, and the margin of two rows around it
 set target_utilization 0.54
+set core_margin 0.54
+set site_width 0.054
+set row_height 0.270
 
 # Routing layers, M1 being left to the cells' pins and rails
 set min_routing_layer M2
@@ -50,3 +49,7 @@ set clock_cluster_diameter 12
 # Scan
 set scan_chains 4
 set scan_band_height 2.16
+
+# Change stage: hold at the fast corner mended within this margin. Timed
+# flat with the top, paths inside a block lose a few ps of hold.
+set eco_hold_margin_ps 8.0
