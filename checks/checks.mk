@@ -72,7 +72,9 @@ LEVEL_TOP_ODB ?= $(BUILD)/hsw_top/6_final.odb
 
 .PHONY: check-level-report
 check-level-report:
-	$(OPENROAD_PYTHON) checks/level_report.py --partition $(LEVEL_PARTITION_ODB) --top $(LEVEL_TOP_ODB)
+	$(OPENROAD_PYTHON) checks/level_report.py --partition $(LEVEL_PARTITION_ODB) --top $(LEVEL_TOP_ODB) \
+	  $(if $(LEVEL_PARTITION_FLOORPLAN),--partition-floorplan $(LEVEL_PARTITION_FLOORPLAN)) \
+	  $(if $(LEVEL_TOP_FLOORPLAN),--top-floorplan $(LEVEL_TOP_FLOORPLAN))
 
 # Equivalence of rewritten modules with a revision, for example
 #   make check-rtl-equivalence REVISION=HEAD MODULES="hsw_gather hsw_warp_control"
