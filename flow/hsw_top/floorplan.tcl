@@ -1,17 +1,13 @@
 # Top outline
 
-# Check the partition's outline against the plan the spine is sized from
+# Stop without the partition's abstract, from which the spine is sized
+if {![info exists partition_width]} {
+  error "no abstract of hsw_partition in $block_views"
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set partition_master [[ord::get_db] findMaster hsw_partition]
-if {$partition_master eq "NULL"} {
-  error "no LEF view of hsw_partition is loaded"
-}
-set lef_width [expr {double([$partition_master getWidth]) / $dbu}]
-set lef_height [expr {double([$partition_master getHeight]) / $dbu}]
-if {abs($lef_width - $partition_width) > 0.001 || abs($lef_height - $partition_height) > 0.001} {
-  error [format "hsw_partition is %.3f x %.3f um, the floorplan plans %.3f x %.3f um" \
-    $lef_width $lef_height $partition_width $partition_height]
-}
+progress [format "partition %.3f x %.3f um from %s" $partition_width $partition_height $block_lef]
+progress [format "mirror offsets %.3f and %.3f um, vertical arm %.3f um, horizontal arm %.3f um" \
+  $mirror_offset_x $mirror_offset_y $vertical_arm_width $horizontal_arm_height]
 
 # Outline with the core filling the die
 progress [format "outline %.3f x %.3f um" $die_width $die_height]

@@ -62,47 +62,56 @@ if {[info exists ::env(PARTITION_GDS)]} {
   set block_gds [list $::env(PARTITION_GDS)]
 }
 
-# Partition outline, as the partition's floorplan sets it
-set partition_width 84.888
-set partition_height 84.780
+# Partition outline, read from the SIZE statement of its abstract
+# Synthesis runs before the partition is built and needs no outline, so
+# without the abstract the spine is left unset and the floorplan stops.
+set block_lef $block_views/[lindex $block_names 0].lef
+if {[file exists $block_lef]} {
+  set channel [open $block_lef r]
+  set lef_text [read $channel]
+  close $channel
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef_text -> partition_width partition_height]} {
+    error "no SIZE statement in $block_lef"
+  }
 
-# Offsets that keep a mirrored partition's pins on the routing tracks
-# The master's pins sit on M3 tracks (0.009 um from its origin, every
-# 0.036 um) along its south edge and on M4 tracks (0.012 um, every 0.048 um)
-# along its west edge. A copy mirrored in x (MY, R180) keeps them on the
-# tracks when it starts (2 x 0.009 - width) modulo 0.036 from the die's west
-# edge, and one mirrored in y (MX, R180) likewise in y on the M4 tracks.
-set width_nm [expr {round($partition_width * 1000)}]
-set height_nm [expr {round($partition_height * 1000)}]
-set mirror_offset_x [expr {((18 - $width_nm) % 36) / 1000.0}]
-set mirror_offset_y [expr {((24 - $height_nm) % 48) / 1000.0}]
+  # Offsets that keep a mirrored partition's pins on the routing tracks
+  # The master's pins sit on M3 tracks (0.009 um from its origin, every
+  # 0.036 um) along its south edge and on M4 tracks (0.012 um, every 0.048 um)
+  # along its west edge. A copy mirrored in x (MY, R180) keeps them on the
+  # tracks when it starts (2 x 0.009 - width) modulo 0.036 from the die's west
+  # edge, and one mirrored in y (MX, R180) likewise in y on the M4 tracks.
+  set width_nm [expr {round($partition_width * 1000)}]
+  set height_nm [expr {round($partition_height * 1000)}]
+  set mirror_offset_x [expr {((18 - $width_nm) % 36) / 1000.0}]
+  set mirror_offset_y [expr {((24 - $height_nm) % 48) / 1000.0}]
 
-# Spine widths
-# The vertical arm holds, side by side, two register-file pairs whose pins
-# face a shared 10.8 um channel, back to back 1.08 um apart, with 2.16 um to
-# each partition: 4 x 8.36 + 2 x 10.8 + 1.08 + 2 x 2.16 = 60.44 um. It is
-# widened until the eastern partitions start on an M3 track. The horizontal
-# arm is a plain channel, as wide as it can be within 12 um with the
-# northern partitions on the M4 tracks.
-set planned_vertical_arm 60.440
-set east_start [expr {ceil(($mirror_offset_x + $partition_width + $planned_vertical_arm) / 0.036 - 1e-6) * 0.036}]
-set vertical_arm_width [expr {$east_start - $mirror_offset_x - $partition_width}]
-set north_start [expr {floor(($mirror_offset_y + $partition_height + 12.0) / 0.048 + 1e-6) * 0.048}]
-set horizontal_arm_height [expr {$north_start - $mirror_offset_y - $partition_height}]
+  # Spine widths
+  # The vertical arm holds, side by side, two register-file pairs whose pins
+  # face a shared 10.8 um channel, back to back 1.08 um apart, with 2.16 um to
+  # each partition: 4 x 8.36 + 2 x 10.8 + 1.08 + 2 x 2.16 = 60.44 um. It is
+  # widened until the eastern partitions start on an M3 track. The horizontal
+  # arm is a plain channel, as wide as it can be within 12 um with the
+  # northern partitions on the M4 tracks.
+  set planned_vertical_arm 60.440
+  set east_start [expr {ceil(($mirror_offset_x + $partition_width + $planned_vertical_arm) / 0.036 - 1e-6) * 0.036}]
+  set vertical_arm_width [expr {$east_start - $mirror_offset_x - $partition_width}]
+  set north_start [expr {floor(($mirror_offset_y + $partition_height + 12.0) / 0.048 + 1e-6) * 0.048}]
+  set horizontal_arm_height [expr {$north_start - $mirror_offset_y - $partition_height}]
 
-# Spine coordinates, shared by the macro, pin, grid and clock scripts
-set arm_west [expr {$mirror_offset_x + $partition_width}]
-set arm_east [expr {$arm_west + $vertical_arm_width}]
-set arm_south [expr {$mirror_offset_y + $partition_height}]
-set arm_north [expr {$arm_south + $horizontal_arm_height}]
+  # Spine coordinates, shared by the macro, pin, grid and clock scripts
+  set arm_west [expr {$mirror_offset_x + $partition_width}]
+  set arm_east [expr {$arm_west + $vertical_arm_width}]
+  set arm_south [expr {$mirror_offset_y + $partition_height}]
+  set arm_north [expr {$arm_south + $horizontal_arm_height}]
 
-# Outline with the core filling the die, rounded up to whole sites and rows
-set site_width 0.054
-set row_height 0.270
-set die_width [expr {$mirror_offset_x + 2 * $partition_width + $vertical_arm_width}]
-set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
-set die_height [expr {$mirror_offset_y + 2 * $partition_height + $horizontal_arm_height}]
-set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+  # Outline with the core filling the die, rounded up to whole sites and rows
+  set site_width 0.054
+  set row_height 0.270
+  set die_width [expr {$mirror_offset_x + 2 * $partition_width + $vertical_arm_width}]
+  set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+  set die_height [expr {$mirror_offset_y + 2 * $partition_height + $horizontal_arm_height}]
+  set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+}
 
 # Utilization of the spine's rows after placement, at most; the trial
 # netlist fills 55% of them, and the clock tree and repairs add more
@@ -175,3 +184,9 @@ set asynchronous_reset_ports {core_rst_n reg_rst_n}
 
 # Scan, whose chains flow/hsw_top/scan.tcl names by clock
 set scan_band_height 2.16
+
+# Change stage: hold at the fast corner mended within this margin. The
+# stage routes every signal net again, which moved the scan enable's paths
+# to the snapshot registers from +4.6 to -1.6 ps, so the top keeps 6 ps
+# more than the partition.
+set eco_hold_margin_ps 14.0

@@ -31,9 +31,9 @@ synth-hsw_top:
 	$(call run_stage,hsw_top,1_synth,$(top_synth_inputs),$(BUILD)/hsw_top/1_synth.v,\
 	  RTL_FILES="--blackboxed-module hsw_partition $(top_rtl_files)" $(YOSYS) flow/hsw_top/synth.tcl)
 
-# Floorplan on the partition's abstract
+# Floorplan on the partition's abstract, built first unless a trial names other views
 .PHONY: floorplan-hsw_top
-floorplan-hsw_top: synth-hsw_top
+floorplan-hsw_top: synth-hsw_top $(if $(filter $(BUILD)/hsw_partition/views,$(PARTITION_VIEWS)),views-hsw_partition)
 	$(check_partition_views)
 	$(call run_stage,hsw_top,2_floorplan,$(top_floorplan_inputs),$(BUILD)/hsw_top/2_floorplan.odb,\
 	  $(OPENROAD) flow/common/floorplan.tcl)
@@ -60,6 +60,12 @@ early-hsw_top: place-hsw_top
 .PHONY: check-floorplan-top
 check-floorplan-top: place-hsw_top
 	env LEVEL=hsw_top BUILD_DIR=$(BUILD)/hsw_top $(OPENROAD) flow/scripts/check_floorplan_top.tcl
+	$(PYTHON) flow/hsw_top/power_sources.py --check --points $(BUILD)/hsw_top/reports/power_sources.toml
+
+# Copy the grid's M9 feed points into the top's sign-off configuration
+.PHONY: power-sources
+power-sources: floorplan-hsw_top
+	$(PYTHON) flow/hsw_top/power_sources.py --points $(BUILD)/hsw_top/reports/power_sources.toml
 
 # Back end of the top, on the routed partition's views and layout
 export PARTITION_GDS ?= $(BUILD)/hsw_partition/6_final.gds
@@ -89,13 +95,13 @@ eco-plan-hsw_top: route-hsw_top
 	  $(BUILD)/hsw_top/5_3_eco_plan.txt,$(OPENROAD) flow/common/eco_plan.tcl)
 
 eco-hsw_top: eco-plan-hsw_top
-	$(call run_stage,hsw_top,5_3_eco,$(BUILD)/hsw_top/5_3_eco_plan.stamp flow/common/eco.tcl $(top_tree_inputs),\
-	  $(BUILD)/hsw_top/5_3_eco.odb,THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/eco.tcl)
+	$(call run_stage,hsw_top,5_3_eco,$(BUILD)/hsw_top/5_3_eco_plan.stamp flow/common/eco.tcl flow/common/eco_plan.tcl \
+	  flow/common/eco_rounds.sh $(top_tree_inputs),$(BUILD)/hsw_top/5_3_eco.odb,$(ECO_COMMANDS))
 
 final-hsw_top: eco-hsw_top
 	$(call run_stage,hsw_top,6_final,$(BUILD)/hsw_top/5_3_eco.stamp flow/common/final.tcl $(top_tree_inputs),\
 	  $(BUILD)/hsw_top/6_final.odb,$(OPENROAD) flow/common/final.tcl)
 
-gds-hsw_top: final-hsw_top
+gds-hsw_top: final-hsw_top $(if $(filter $(BUILD)/hsw_partition/6_final.gds,$(PARTITION_GDS)),gds-hsw_partition)
 	$(call run_stage,hsw_top,6_gds,$(BUILD)/hsw_top/6_final.stamp flow/common/gds.py $(PARTITION_GDS),\
 	  $(BUILD)/hsw_top/6_final.gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON) flow/common/gds.py)
