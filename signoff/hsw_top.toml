@@ -32,33 +32,168 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Supply feed points on the M9 mesh, 24 um apart on each net: VDD on the
-# VDD strap nearest x = 12 + 24i and VSS on the VSS strap nearest
-# x = 24 + 24i, both at y = 12 + 24j. The chip grid above the top must
-# land on these points.
+# Supply feed points on the M9 mesh, 24 um apart on each net. VDD lands on
+# the VDD strap nearest x = 12 + 24i and VSS on the VSS strap nearest
+# x = 24 + 24i, both at y = 12 + 24j. The chip grid above the top must land
+# on these points. Generated: the top's floorplan stage writes them from its
+# grid, and flow/hsw_top/power_sources.py (make power-sources) copies them
+# here; the top's floorplan check compares them.
 [power]
 sources.VDD = [
-  ["M9", 10.000, 12.0], ["M9", 10.000, 36.0], ["M9", 10.000, 60.0], ["M9", 10.000, 84.0], ["M9", 10.000, 108.0], ["M9", 10.000, 132.0], ["M9", 10.000, 156.0], ["M9", 10.000, 180.0],
-  ["M9", 37.000, 12.0], ["M9", 37.000, 36.0], ["M9", 37.000, 60.0], ["M9", 37.000, 84.0], ["M9", 37.000, 108.0], ["M9", 37.000, 132.0], ["M9", 37.000, 156.0], ["M9", 37.000, 180.0],
-  ["M9", 58.600, 12.0], ["M9", 58.600, 36.0], ["M9", 58.600, 60.0], ["M9", 58.600, 84.0], ["M9", 58.600, 108.0], ["M9", 58.600, 132.0], ["M9", 58.600, 156.0], ["M9", 58.600, 180.0],
-  ["M9", 85.600, 12.0], ["M9", 85.600, 36.0], ["M9", 85.600, 60.0], ["M9", 85.600, 84.0], ["M9", 85.600, 108.0], ["M9", 85.600, 132.0], ["M9", 85.600, 156.0], ["M9", 85.600, 180.0],
-  ["M9", 107.200, 12.0], ["M9", 107.200, 36.0], ["M9", 107.200, 60.0], ["M9", 107.200, 84.0], ["M9", 107.200, 108.0], ["M9", 107.200, 132.0], ["M9", 107.200, 156.0], ["M9", 107.200, 180.0],
-  ["M9", 134.200, 12.0], ["M9", 134.200, 36.0], ["M9", 134.200, 60.0], ["M9", 134.200, 84.0], ["M9", 134.200, 108.0], ["M9", 134.200, 132.0], ["M9", 134.200, 156.0], ["M9", 134.200, 180.0],
-  ["M9", 155.800, 12.0], ["M9", 155.800, 36.0], ["M9", 155.800, 60.0], ["M9", 155.800, 84.0], ["M9", 155.800, 108.0], ["M9", 155.800, 132.0], ["M9", 155.800, 156.0], ["M9", 155.800, 180.0],
-  ["M9", 177.400, 12.0], ["M9", 177.400, 36.0], ["M9", 177.400, 60.0], ["M9", 177.400, 84.0], ["M9", 177.400, 108.0], ["M9", 177.400, 132.0], ["M9", 177.400, 156.0], ["M9", 177.400, 180.0],
-  ["M9", 204.400, 12.0], ["M9", 204.400, 36.0], ["M9", 204.400, 60.0], ["M9", 204.400, 84.0], ["M9", 204.400, 108.0], ["M9", 204.400, 132.0], ["M9", 204.400, 156.0], ["M9", 204.400, 180.0],
-  ["M9", 226.000, 12.0], ["M9", 226.000, 36.0], ["M9", 226.000, 60.0], ["M9", 226.000, 84.0], ["M9", 226.000, 108.0], ["M9", 226.000, 132.0], ["M9", 226.000, 156.0], ["M9", 226.000, 180.0]
+  ["M9", 10.000, 12.0],
+  ["M9", 10.000, 36.0],
+  ["M9", 10.000, 60.0],
+  ["M9", 10.000, 84.0],
+  ["M9", 10.000, 108.0],
+  ["M9", 10.000, 132.0],
+  ["M9", 10.000, 156.0],
+  ["M9", 10.000, 180.0],
+  ["M9", 37.000, 12.0],
+  ["M9", 37.000, 36.0],
+  ["M9", 37.000, 60.0],
+  ["M9", 37.000, 84.0],
+  ["M9", 37.000, 108.0],
+  ["M9", 37.000, 132.0],
+  ["M9", 37.000, 156.0],
+  ["M9", 37.000, 180.0],
+  ["M9", 58.600, 12.0],
+  ["M9", 58.600, 36.0],
+  ["M9", 58.600, 60.0],
+  ["M9", 58.600, 84.0],
+  ["M9", 58.600, 108.0],
+  ["M9", 58.600, 132.0],
+  ["M9", 58.600, 156.0],
+  ["M9", 58.600, 180.0],
+  ["M9", 85.600, 12.0],
+  ["M9", 85.600, 36.0],
+  ["M9", 85.600, 60.0],
+  ["M9", 85.600, 84.0],
+  ["M9", 85.600, 108.0],
+  ["M9", 85.600, 132.0],
+  ["M9", 85.600, 156.0],
+  ["M9", 85.600, 180.0],
+  ["M9", 107.200, 12.0],
+  ["M9", 107.200, 36.0],
+  ["M9", 107.200, 60.0],
+  ["M9", 107.200, 84.0],
+  ["M9", 107.200, 108.0],
+  ["M9", 107.200, 132.0],
+  ["M9", 107.200, 156.0],
+  ["M9", 107.200, 180.0],
+  ["M9", 134.200, 12.0],
+  ["M9", 134.200, 36.0],
+  ["M9", 134.200, 60.0],
+  ["M9", 134.200, 84.0],
+  ["M9", 134.200, 108.0],
+  ["M9", 134.200, 132.0],
+  ["M9", 134.200, 156.0],
+  ["M9", 134.200, 180.0],
+  ["M9", 155.800, 12.0],
+  ["M9", 155.800, 36.0],
+  ["M9", 155.800, 60.0],
+  ["M9", 155.800, 84.0],
+  ["M9", 155.800, 108.0],
+  ["M9", 155.800, 132.0],
+  ["M9", 155.800, 156.0],
+  ["M9", 155.800, 180.0],
+  ["M9", 177.400, 12.0],
+  ["M9", 177.400, 36.0],
+  ["M9", 177.400, 60.0],
+  ["M9", 177.400, 84.0],
+  ["M9", 177.400, 108.0],
+  ["M9", 177.400, 132.0],
+  ["M9", 177.400, 156.0],
+  ["M9", 177.400, 180.0],
+  ["M9", 204.400, 12.0],
+  ["M9", 204.400, 36.0],
+  ["M9", 204.400, 60.0],
+  ["M9", 204.400, 84.0],
+  ["M9", 204.400, 108.0],
+  ["M9", 204.400, 132.0],
+  ["M9", 204.400, 156.0],
+  ["M9", 204.400, 180.0],
+  ["M9", 226.000, 12.0],
+  ["M9", 226.000, 36.0],
+  ["M9", 226.000, 60.0],
+  ["M9", 226.000, 84.0],
+  ["M9", 226.000, 108.0],
+  ["M9", 226.000, 132.0],
+  ["M9", 226.000, 156.0],
+  ["M9", 226.000, 180.0]
 ]
 sources.VSS = [
-  ["M9", 23.600, 12.0], ["M9", 23.600, 36.0], ["M9", 23.600, 60.0], ["M9", 23.600, 84.0], ["M9", 23.600, 108.0], ["M9", 23.600, 132.0], ["M9", 23.600, 156.0], ["M9", 23.600, 180.0],
-  ["M9", 50.600, 12.0], ["M9", 50.600, 36.0], ["M9", 50.600, 60.0], ["M9", 50.600, 84.0], ["M9", 50.600, 108.0], ["M9", 50.600, 132.0], ["M9", 50.600, 156.0], ["M9", 50.600, 180.0],
-  ["M9", 72.200, 12.0], ["M9", 72.200, 36.0], ["M9", 72.200, 60.0], ["M9", 72.200, 84.0], ["M9", 72.200, 108.0], ["M9", 72.200, 132.0], ["M9", 72.200, 156.0], ["M9", 72.200, 180.0],
-  ["M9", 93.800, 12.0], ["M9", 93.800, 36.0], ["M9", 93.800, 60.0], ["M9", 93.800, 84.0], ["M9", 93.800, 108.0], ["M9", 93.800, 132.0], ["M9", 93.800, 156.0], ["M9", 93.800, 180.0],
-  ["M9", 120.800, 12.0], ["M9", 120.800, 36.0], ["M9", 120.800, 60.0], ["M9", 120.800, 84.0], ["M9", 120.800, 108.0], ["M9", 120.800, 132.0], ["M9", 120.800, 156.0], ["M9", 120.800, 180.0],
-  ["M9", 142.400, 12.0], ["M9", 142.400, 36.0], ["M9", 142.400, 60.0], ["M9", 142.400, 84.0], ["M9", 142.400, 108.0], ["M9", 142.400, 132.0], ["M9", 142.400, 156.0], ["M9", 142.400, 180.0],
-  ["M9", 169.400, 12.0], ["M9", 169.400, 36.0], ["M9", 169.400, 60.0], ["M9", 169.400, 84.0], ["M9", 169.400, 108.0], ["M9", 169.400, 132.0], ["M9", 169.400, 156.0], ["M9", 169.400, 180.0],
-  ["M9", 191.000, 12.0], ["M9", 191.000, 36.0], ["M9", 191.000, 60.0], ["M9", 191.000, 84.0], ["M9", 191.000, 108.0], ["M9", 191.000, 132.0], ["M9", 191.000, 156.0], ["M9", 191.000, 180.0],
-  ["M9", 218.000, 12.0], ["M9", 218.000, 36.0], ["M9", 218.000, 60.0], ["M9", 218.000, 84.0], ["M9", 218.000, 108.0], ["M9", 218.000, 132.0], ["M9", 218.000, 156.0], ["M9", 218.000, 180.0]
+  ["M9", 23.600, 12.0],
+  ["M9", 23.600, 36.0],
+  ["M9", 23.600, 60.0],
+  ["M9", 23.600, 84.0],
+  ["M9", 23.600, 108.0],
+  ["M9", 23.600, 132.0],
+  ["M9", 23.600, 156.0],
+  ["M9", 23.600, 180.0],
+  ["M9", 50.600, 12.0],
+  ["M9", 50.600, 36.0],
+  ["M9", 50.600, 60.0],
+  ["M9", 50.600, 84.0],
+  ["M9", 50.600, 108.0],
+  ["M9", 50.600, 132.0],
+  ["M9", 50.600, 156.0],
+  ["M9", 50.600, 180.0],
+  ["M9", 72.200, 12.0],
+  ["M9", 72.200, 36.0],
+  ["M9", 72.200, 60.0],
+  ["M9", 72.200, 84.0],
+  ["M9", 72.200, 108.0],
+  ["M9", 72.200, 132.0],
+  ["M9", 72.200, 156.0],
+  ["M9", 72.200, 180.0],
+  ["M9", 93.800, 12.0],
+  ["M9", 93.800, 36.0],
+  ["M9", 93.800, 60.0],
+  ["M9", 93.800, 84.0],
+  ["M9", 93.800, 108.0],
+  ["M9", 93.800, 132.0],
+  ["M9", 93.800, 156.0],
+  ["M9", 93.800, 180.0],
+  ["M9", 120.800, 12.0],
+  ["M9", 120.800, 36.0],
+  ["M9", 120.800, 60.0],
+  ["M9", 120.800, 84.0],
+  ["M9", 120.800, 108.0],
+  ["M9", 120.800, 132.0],
+  ["M9", 120.800, 156.0],
+  ["M9", 120.800, 180.0],
+  ["M9", 142.400, 12.0],
+  ["M9", 142.400, 36.0],
+  ["M9", 142.400, 60.0],
+  ["M9", 142.400, 84.0],
+  ["M9", 142.400, 108.0],
+  ["M9", 142.400, 132.0],
+  ["M9", 142.400, 156.0],
+  ["M9", 142.400, 180.0],
+  ["M9", 169.400, 12.0],
+  ["M9", 169.400, 36.0],
+  ["M9", 169.400, 60.0],
+  ["M9", 169.400, 84.0],
+  ["M9", 169.400, 108.0],
+  ["M9", 169.400, 132.0],
+  ["M9", 169.400, 156.0],
+  ["M9", 169.400, 180.0],
+  ["M9", 191.000, 12.0],
+  ["M9", 191.000, 36.0],
+  ["M9", 191.000, 60.0],
+  ["M9", 191.000, 84.0],
+  ["M9", 191.000, 108.0],
+  ["M9", 191.000, 132.0],
+  ["M9", 191.000, 156.0],
+  ["M9", 191.000, 180.0],
+  ["M9", 218.000, 12.0],
+  ["M9", 218.000, 36.0],
+  ["M9", 218.000, 60.0],
+  ["M9", 218.000, 84.0],
+  ["M9", 218.000, 108.0],
+  ["M9", 218.000, 132.0],
+  ["M9", 218.000, 156.0],
+  ["M9", 218.000, 180.0]
 ]
 
 # Intake FIFO, 128 rows of a hit pair in five macros

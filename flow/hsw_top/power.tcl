@@ -122,3 +122,40 @@ foreach entry $west_m6_pins {
   progress [format "moved %s off an M6 strap to y = %.3f um" [$bterm getName] [expr {double($best) / $dbu}]]
 }
 progress "$moved west pins moved off the M6 straps"
+
+# Supply feed points on the M9 mesh, 24 um apart on each net
+# VDD lands on the VDD strap nearest x = 12 + 24i and VSS on the VSS strap
+# nearest x = 24 + 24i, both at y = 12 + 24j. The points are written as the
+# sign-off configuration's power.sources, which flow/hsw_top/power_sources.py
+# copies into it and the floorplan check compares.
+set m9 [[ord::get_db_tech] findLayer M9]
+set feed_pitch 24.0
+set sources_file $report_dir/power_sources.toml
+set channel [open $sources_file w]
+puts $channel "# M9 feed points of the top's grid, written by its floorplan stage"
+foreach {net first} {VDD 12.0 VSS 24.0} {
+  set centres {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m9} {
+        lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  set points {}
+  for {set x $first} {$x < $die_width} {set x [expr {$x + $feed_pitch}]} {
+    set nearest [lindex $centres 0]
+    foreach centre $centres {
+      if {abs($centre - $x * $dbu) < abs($nearest - $x * $dbu)} {
+        set nearest $centre
+      }
+    }
+    for {set y 12.0} {$y < $die_height} {set y [expr {$y + $feed_pitch}]} {
+      lappend points [format {["M9", %.3f, %.1f]} [expr {double($nearest) / $dbu}] $y]
+    }
+  }
+  puts $channel "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+  progress "[llength $points] $net feed points on M9"
+}
+close $channel
