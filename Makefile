@@ -51,7 +51,8 @@ cts_inputs = $(BUILD)/$(1)/3_place.stamp flow/common/cts.tcl flow/scripts/clock_
 global_route_inputs = $(BUILD)/$(1)/4_cts.stamp flow/common/global_route.tcl $(call tree_inputs,$(1))
 route_inputs = $(BUILD)/$(1)/5_1_global_route.stamp flow/common/route.tcl $(call tree_inputs,$(1))
 eco_plan_inputs = $(BUILD)/$(1)/5_2_route.stamp flow/common/eco_plan.tcl $(call tree_inputs,$(1))
-eco_inputs = $(BUILD)/$(1)/5_3_eco_plan.stamp flow/common/eco.tcl $(call tree_inputs,$(1))
+eco_inputs = $(BUILD)/$(1)/5_3_eco_plan.stamp flow/common/eco.tcl flow/common/eco_plan.tcl flow/common/eco_rounds.sh \
+  $(call tree_inputs,$(1))
 final_inputs = $(BUILD)/$(1)/5_3_eco.stamp flow/common/final.tcl $(call tree_inputs,$(1))
 gds_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/gds.py
 views_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/views.tcl flow/scripts/clock_tree.tcl $(call tree_inputs,$(1))
@@ -129,9 +130,12 @@ route-%: global-route-%
 	$(call run_stage,$*,5_2_route,$(call route_inputs,$*),$(BUILD)/$*/5_2_route.odb,\
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/route.tcl)
 
-# Engineering change on the routed database for the last slew misses:
-# a plan from the extracted wires, then the edits, routed again on the
-# detailed router's threads
+# Engineering change on the routed database for the last slew and hold
+# misses: a plan from the extracted wires, then the edits, routed again on
+# the detailed router's threads. A second round times the routed result
+# again and mends what the route moved.
+ECO_COMMANDS = ROUTE_COMMAND='THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE)' TIMING_COMMAND='$(OPENROAD)' \
+  bash flow/common/eco_rounds.sh
 .PHONY: eco-plan-% eco-%
 eco-plan-%: route-%
 	$(call run_stage,$*,5_3_eco_plan,$(call eco_plan_inputs,$*),$(BUILD)/$*/5_3_eco_plan.txt,\
@@ -139,7 +143,7 @@ eco-plan-%: route-%
 
 eco-%: eco-plan-%
 	$(call run_stage,$*,5_3_eco,$(call eco_inputs,$*),$(BUILD)/$*/5_3_eco.odb,\
-	  THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/common/eco.tcl)
+	  $(ECO_COMMANDS))
 
 # Fill, final database, netlist, DEF and parasitics
 .PHONY: final-%
@@ -164,16 +168,21 @@ views-%: final-%
 	  VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
 # Sign-off of both levels: each level's own checks and the sign-off command
-# on its final database, GDS and views, the partition first, since the top
-# reads its views and its verdict. Then the checks across the levels. Every
-# step runs even after a failure, and the target fails at the end if any did.
+# on its final database, GDS and views. The partition's sign-off runs beside
+# the top's build, which needs only the partition's views and layout. The
+# top's sign-off and the checks across the levels follow. Every step runs
+# even after a failure, and the target fails at the end if any did.
 .PHONY: signoff signoff-hsw_partition signoff-hsw_top
-signoff: gds-hsw_partition views-hsw_partition gds-hsw_top
+signoff:
 	@failed=""; \
-	for step in signoff-hsw_partition signoff-hsw_top check-flat-timing check-level-report; do \
+	start=$$(date +%s); \
+	echo "signoff: the partition's sign-off beside the top's build"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_partition gds-hsw_top || failed="$$failed signoff-hsw_partition-or-gds-hsw_top"; \
+	for step in signoff-hsw_top check-flat-timing check-level-report check-abstract; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
@@ -228,3 +237,12 @@ ci-top:
 
 # Project checks
 -include checks/checks.mk
+
+# Abstract of the partition against its layout
+-include checks/abstract.mk
+
+# Layout pictures
+-include flow/pictures.mk
+
+# Kit update for the change on the updated kit
+-include flow/eco/kit_update.mk

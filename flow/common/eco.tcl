@@ -4,17 +4,23 @@ source flow/common/setup.tcl
 source flow/scripts/clock_tree.tcl
 source flow/$level/scan.tcl
 
-# Read the detailed route, which the plan's session measured
-progress "engineering change of $top"
+# Read the database that the round's plan measured
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+set eco_input [dict get {1 5_2_route 2 5_3_eco} $eco_round]
+set plan_file [dict get [list 1 $build_dir/5_3_eco_plan.txt 2 $build_dir/5_3_eco_plan_2.txt] $eco_round]
+progress "engineering change of $top, round $eco_round, on $eco_input.odb"
 read_kit
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$eco_input.odb
 apply_dont_use
 apply_rc
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {![grt::have_routes]} {
-  error "$build_dir/5_2_route.odb holds no global route"
+  error "$build_dir/$eco_input.odb holds no global route"
 }
 
 # Keep the global route in step with the edits
@@ -25,7 +31,7 @@ global_route -start_incremental
 # each delay cell goes beside its endpoint and drives that pin alone
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set changed {}
-set channel [open $build_dir/5_3_eco_plan.txt r]
+set channel [open $plan_file r]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
 foreach line $lines {
@@ -124,7 +130,7 @@ foreach line $lines {
     lappend changed $delay
     progress "delay cell [lindex $line 3] ahead of $name/$argument"
   } else {
-    error "unknown edit '$line' in $build_dir/5_3_eco_plan.txt"
+    error "unknown edit '$line' in $plan_file"
   }
 }
 
@@ -166,11 +172,13 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # At a level that holds hardened partitions, destroy every other signal
-# wire too and route the whole level again on its guides. Routed again
-# alone, the top's changed nets along the 12 um channels between the
-# partitions kept 232 violations through 64 passes of the detailed router,
-# most of them shorts of the new buffers' long wires.
-if {[info exists block_names] && [llength $block_names]} {
+# wire too in the first round and route the whole level again on its
+# guides. Routed again alone, the top's changed nets along the 12 um
+# channels between the partitions kept 232 violations through 64 passes of
+# the detailed router, most of them shorts of the new buffers' long wires.
+# The second round mends only what the full route moved, with delay cells
+# beside their endpoints, and routes those nets alone.
+if {$eco_round == 1 && [info exists block_names] && [llength $block_names]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

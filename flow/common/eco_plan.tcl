@@ -8,10 +8,20 @@ source flow/$level/scan.tcl
 # which the detailed router then reads as hundreds of thousands of faults,
 # so this session only plans the change and eco.tcl makes it on a fresh
 # copy of the database.
-progress "engineering change plan of $top"
+# The first round plans from the detailed route, the second from the
+# first round's routed result, which is timed again since the change
+# stage may have routed every net again
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+set eco_input [dict get {1 5_2_route 2 5_3_eco} $eco_round]
+set eco_before [dict get {1 5_3_eco_before 2 5_3_eco_round2} $eco_round]
+set plan_file [dict get [list 1 $build_dir/5_3_eco_plan.txt 2 $build_dir/5_3_eco_plan_2.txt] $eco_round]
+progress "engineering change plan of $top, round $eco_round, from $eco_input.odb"
 set eco_corners [concat $timing_corners typical]
 read_kit $eco_corners
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$eco_input.odb
 apply_dont_use
 apply_rc
 set_thread_count $::env(THREADS)
@@ -19,16 +29,16 @@ set_thread_count $::env(THREADS)
 # Extract the routed wires, as the final stage does
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
+write_spef $build_dir/$eco_before.spef
 proc read_parasitics {} {
-  global build_dir eco_corners
+  global build_dir eco_corners eco_before
   foreach corner $eco_corners {
-    read_spef -corner $corner $build_dir/5_3_eco_before.spef
+    read_spef -corner $corner $build_dir/$eco_before.spef
   }
 }
 read_flow_constraints 1 read_parasitics
 read_parasitics
-report_stage 5_3_eco_before
+report_stage $eco_before
 
 # Limits of the change: clock pins over this slew at the typical corner,
 # and signal pins over this one at the slow corner, each a few percent
@@ -70,7 +80,7 @@ proc pin_driver {pin} {
   return [sta::sta_to_db_inst [get_cells -of_objects $output]]
 }
 
-set plan [open $build_dir/5_3_eco_plan.txt w]
+set plan [open $plan_file w]
 
 # Clock drivers whose sinks' slew at the typical corner leaves too little
 # margin, each given the next larger drive
@@ -153,20 +163,17 @@ dict for {net_name driver} $signal_nets {
   }
 }
 
-# Hold at the fast corner within 8 ps of failing, where the endpoint's
-# setup has room: a delay cell ahead of the endpoint's pin. Timing repair
-# at global route leaves a few such endpoints, such as the warp port's
-# clock gate enables, whose gates the clock stage delays. Timed flat with
-# the top, paths inside a block lose a few ps of hold, which the margin
-# leaves room for.
-set eco_hold_margin_ps 8.0
+# Hold at the fast corner within the level's margin of failing, where the
+# endpoint's setup has room: a delay cell ahead of the endpoint's pin.
+# Timing repair at global route leaves a few such endpoints, such as the
+# warp port's clock gate enables, whose gates the clock stage delays.
 set eco_setup_room_ps 60.0
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 # Read every path before asking for setup slack, which times again and
 # frees the paths (reading one afterwards crashed the timer)
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin_ps \
-  -group_path_count 200 -endpoint_path_count 1] {
+  -group_path_count 2000 -endpoint_path_count 1] {
   lappend hold_ends [list [get_property $path endpoint] [get_property $path slack]]
 }
 foreach entry $hold_ends {
