@@ -926,7 +926,7 @@ Cells and area
      - Top
    * - Standard cells
      - about 24,000
-     - about 14,000
+     - about 25,000 (first estimate 14,000)
    * - Flops
      - about 3,200
      - about 5,000
@@ -945,6 +945,12 @@ and about 20,000 logic cells of about 0.07 um2 on average take the rest of
 the 2,700 um2. In the top, most flops are port registers towards the
 partitions (the eight read streams alone need about 1,060), the intake and
 FIFO head registers, the gather's counts and the output registers.
+
+The top's planned size is about 25,000 cells. The first estimate of 14,000
+left out the gather's crossbar, which takes about 2,000 cells, and the
+gather's 2,126 flops, of which 1,024 are the eight read-stream input
+registers. The trial synthesis gave the top about 25,000 cells, and the plan
+was raised to match it.
 
 At the starting utilization of 54%, the partition's cells need about
 5,000 um2. With the 408 um2 of macros, their halos and the pin area at the
