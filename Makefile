@@ -58,20 +58,36 @@ gds_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/gds.py
 views_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/views.tcl flow/scripts/clock_tree.tcl $(call tree_inputs,$(1))
 
 # Run a stage only when the hash of its inputs differs from its stamp.
+# A stopped make leaves its tool running, and that tool still writes the
+# level's folder and log, so a second run there would mix two results. The
+# tool inherits the folder's lock, so a second run waits until it ends.
+# Each run writes its key and the digest of every input beside its log. The
+# key chains through the earlier stamps, so two runs with different keys had
+# different inputs. Inputs edited while the stage runs leave no stamp.
 # Arguments: level, stage, input files, output file, command.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@key=$$( { cat $(3); echo '$(TOOL_KEY)'; } | sha256sum | cut -c1-16 ); \
+	@exec 9>>$(BUILD)/$(1)/logs/run.lock; \
+	if ! flock -n 9; then \
+	  echo "$(1) $(2): waiting for another run that writes $(BUILD)/$(1)"; \
+	  flock 9; \
+	fi; \
+	key=$$( { cat $(3); echo '$(TOOL_KEY)'; } | sha256sum | cut -c1-16 ); \
 	stamp=$(BUILD)/$(1)/$(2).stamp; \
 	if [ -f $$stamp ] && [ -f $(4) ] && [ "$$(cat $$stamp)" = "$$key" ]; then \
 	  echo "$(1) $(2): inputs unchanged since the last run, kept"; \
 	else \
-	  echo "$(1) $(2): running, log in $(BUILD)/$(1)/logs/$(2).log"; \
+	  echo "$(1) $(2): running with key $$key, log in $(BUILD)/$(1)/logs/$(2).log"; \
 	  rm -f $$stamp; \
+	  { echo "key $$key"; echo 'tools $(TOOL_KEY)'; sha256sum $(3); } > $(BUILD)/$(1)/logs/$(2).inputs.txt; \
 	  start=$$(date +%s); \
 	  if ! env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(5) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log \
 	    | { grep --line-buffered -E '^(flow>|\[ERROR|Error|ERROR)' || true; }; then \
 	    echo "$(1) $(2): failed, last lines of the log:"; tail -25 $(BUILD)/$(1)/logs/$(2).log; exit 1; \
+	  fi; \
+	  end_key=$$( { cat $(3); echo '$(TOOL_KEY)'; } | sha256sum | cut -c1-16 ); \
+	  if [ "$$end_key" != "$$key" ]; then \
+	    echo "$(1) $(2): inputs changed during the run, no stamp written"; exit 1; \
 	  fi; \
 	  echo $$key > $$stamp; \
 	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
