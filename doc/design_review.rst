@@ -226,3 +226,73 @@ micro-architecture was fixed. They are covered in the same way.
      - The copy-pending flag resets to 1, so the register domain sends its
        values after every release of ``reg_rst_n``.
      - The ``reg_reset`` run
+
+Review of the closure and kit-update plan
+=========================================
+
+Before the partition outline was resized and before any change on the
+updated kit, the plan for closure and for the kit update was read against
+the requirements, the limits and the flow. No run was made for it. Four
+faults were kept, and the last column names the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change on the updated kit names the updated copy through the
+       variable that every stage key already holds. Every frozen stage then
+       gets a new key, make implements both levels again on the updated kit,
+       and the frozen databases are gone. Named only inside the change's
+       recipe, the key holds a path, so running the update script again into
+       the same folder leaves the change standing and not rerun.
+     - high
+     - Frozen stages always read the installed kit. The change's stages read
+       the updated copy through a variable of their own, keyed on the
+       content of the update script and of every file it writes, and write
+       to build folders of their own.
+     - Not yet run. The change on the updated kit must show the frozen
+       databases' digests unchanged after it runs, and that a changed
+       capacitance in the update reruns only the change's stages.
+   * - E2
+     - The partition's change writes its views into the folder that the
+       frozen top's stages read, so make builds the frozen top again on the
+       changed views before the top's change starts. That replaces the
+       database that the original sign-off judged.
+     - high
+     - The partition's changed views go to a folder of their own, which the
+       top's change reads through variables that no frozen top stage lists.
+       ``make signoff`` runs the frozen levels and their sign-off, then the
+       update, the partition's change and the top's change.
+     - Not yet run. ``make signoff`` from a clean clone with the change on
+       the updated kit must leave the frozen top's digest unchanged.
+   * - E3
+     - The top placed twice from the same inputs gave 26,413 and 26,632
+       cells and +104.4 and +88.0 ps. The database that is closed and
+       recorded is then not the one that ``make signoff`` builds, and the
+       sign-off record check can fail a sound rebuild.
+     - high
+     - The cause of the difference is removed before the resized outline is
+       frozen, and two builds of each level from an empty build folder must
+       give the same database.
+     - The outline pass (*Outline pass* run record, section
+       *Repeatability*): two builds of each level compared by DEF digest.
+   * - E4
+     - At the top, the changed nets alone were routed again, which stopped
+       on DRT-1231 and then kept 232 violations in the channels. Routing
+       every net again mends that, but moves every wire after the repair.
+       The flow's own report then showed -1.6 ps of hold at the fast corner,
+       which no later step timed.
+     - medium
+     - The change stage times the routed result again from a new
+       extraction in a session of its own and mends what moved in a second
+       round. On the updated kit, each round plans from an extraction with
+       the updated rules, edits in a fresh session, routes, extracts again
+       and times both corners, and repeats while anything misses.
+     - The outline pass (*Outline pass* run record, section *Change
+       stage*). The change on the updated kit is not yet run.
