@@ -4,18 +4,18 @@ hsw_partition,bench_warp_interval_cycles,16
 hsw_partition,bench_winner_loop_cycles,11
 hsw_partition,bench_workload_window_end_ns,9047
 hsw_partition,bench_workload_window_start_ns,5205
-hsw_partition,cell_area_um2,3860.71
-hsw_partition,core_area_um2,7014.73
-hsw_partition,die_area_um2,7196.8
+hsw_partition,cell_area_um2,3857.49
+hsw_partition,core_area_um2,7320.97
+hsw_partition,die_area_um2,7506.95
 hsw_partition,excepted_endpoints,0
 hsw_partition,exceptions,2
-hsw_partition,hold_slack_ns,0.00826
+hsw_partition,hold_slack_ns,0.006689
 hsw_partition,period_ns,1
-hsw_partition,power_mw,31.2727
-hsw_partition,setup_slack_ns,0.032721
+hsw_partition,power_mw,31.3664
+hsw_partition,setup_slack_ns,0.033926
 hsw_partition,synth_cells,26067
 hsw_partition,timed_endpoints,16374
-hsw_partition,wire_length_um,158808
+hsw_partition,wire_length_um,161562
 hsw_top,bench_intake_hits_per_cycle,2
 hsw_top,bench_warp_interval_cycles,16
 hsw_top,bench_winner_loop_cycles,11
