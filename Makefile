@@ -262,3 +262,6 @@ ci-top:
 
 # Kit update for the change on the updated kit
 -include flow/eco/kit_update.mk
+
+# Change on the updated kit
+-include flow/eco/eco.mk

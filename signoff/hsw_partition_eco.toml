@@ -1,0 +1,85 @@
+# Sunlight-HSW partition sign-off after the kit update
+include = "signoff/hsw_partition.limits.toml"
+design = "designs/hsw_partition.json"
+
+# Build folder, which a scratch run names with -D build=FOLDER
+[vars]
+build = "build"
+
+# The change's database and GDS. Equivalence is proved against the frozen
+# synthesized netlist, since the change leaves the function as it was.
+[files]
+synth = "$build/hsw_partition/1_synth.v"
+odb = "$build/hsw_partition_eco/6_final.odb"
+gds = "$build/hsw_partition_eco/6_final.gds"
+
+# The frozen database, whose outline, pins, logic and clock tree stay
+[frozen]
+start = "$build/hsw_partition/6_final.odb"
+keep = ["ports", "outline", "pins", "pin_order", "logic", "clock_tree"]
+except = ["u_read_scheduler1.u_record_gate.u_cell_copy5"]
+reason = "This clock gate takes the next stronger drive in place, because with the raised capacitance the clock pins of its registers reach 60.2 ps at TT, over the limit of 60 ps."
+
+# Corners of the updated kit, every flavour: Liberty with the banned cells
+# marked dont_use, and extraction rules with 10% more capacitance on M1 to M7
+[[corner]]
+name = "SS"
+lib = ["$build/kit_update/lib/NLDM/asap7sc7p5t_*_SS_nldm_*"]
+rcx = "$build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["$build/kit_update/lib/NLDM/asap7sc7p5t_*_TT_nldm_*"]
+rcx = "$build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["$build/kit_update/lib/NLDM/asap7sc7p5t_*_FF_nldm_*"]
+rcx = "$build/kit_update/rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsw_partition.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsw_partition.sdc"]
+vars = { MODE = "shift" }
+
+# Partition budgets: 60% of the period outside, so 0.60 ns at 1.0 GHz
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Record banks
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/macros/fakeram_32x46.v"]
+
+# Register files of the top, which the bench simulates around the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in at the floorplan and stitched by location after global placement"
