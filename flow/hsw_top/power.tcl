@@ -45,83 +45,142 @@ add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 
-# Move west-edge pins off the M6 straps
-# The pin placer does not see the grid, which is built after it, and put
-# scan_in[1] on the M6 strap at y = 85.14 um, a short that the detailed
-# router could not mend. Each M6 pin within a spacing of a strap moves to
-# the nearest free M6 track of the horizontal arm.
+# Move pins off the supply straps of their own layer
+# The pin placer does not see the grid, which is built after it. It put
+# scan_in[1] on the M6 strap at y = 85.14 um on the west edge, and on the
+# 86.886 um partition outline twelve warp port pins on the north edge
+# within 12 nm of the register files' M5 straps, shorts and spacing faults
+# that the detailed router cannot mend. Each such pin moves to the nearest
+# free track of its layer within its stretch of the edge.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set m6 [[ord::get_db_tech] findLayer M6]
+
 # The straps are wide metal, whose spacing exceeds the layer's minimum: a
 # pin moved at the minimum spacing plus a width still broke it by 16 nm.
 set clearance [expr {round(0.2 * $dbu)}]
-set busy {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia] && [$shape getTechLayer] eq $m6 && [$shape xMin] <= 0} {
-        lappend busy [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
-      }
-    }
-  }
-}
-set west_m6_pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $m6 && [$box xMin] <= 0} {
-        lappend west_m6_pins [list $bterm $box]
-        lappend busy [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
-      }
-    }
-  }
-}
-proc free_at {y half busy} {
+
+# Whether a stretch of the edge is clear of every busy interval
+proc free_at {centre half busy} {
   foreach interval $busy {
     lassign $interval low high
-    if {$y + $half > $low && $y - $half < $high} {
+    if {$centre + $half > $low && $centre - $half < $high} {
       return 0
     }
   }
   return 1
 }
-set tracks [[$block findTrackGrid $m6] getGridY]
-set moved 0
-foreach entry $west_m6_pins {
-  lassign $entry bterm box
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+
+# Whether a shape reaches within 1 um of an edge, as the straps' ends and
+# the pins do
+proc on_edge {edge box die_y} {
+  global dbu
+  switch $edge {
+    west {return [expr {[$box xMin] <= $dbu}]}
+    south {return [expr {[$box yMin] <= $dbu}]}
+    north {return [expr {[$box yMax] >= $die_y - $dbu}]}
   }
-  set half [expr {([$box yMax] - [$box yMin]) / 2}]
-  set centre [expr {([$box yMax] + [$box yMin]) / 2}]
-  set own [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
-  set others [lsearch -all -inline -not -exact $busy $own]
-  if {[free_at $centre $half $others]} {
-    continue
+}
+
+# Span of a shape along the edge
+proc span {vertical box} {
+  if {$vertical} {
+    return [list [$box xMin] [$box xMax]]
   }
-  set best ""
-  foreach track $tracks {
-    if {$track - $half < ($arm_south + 0.5) * $dbu || $track + $half > ($arm_north - 0.5) * $dbu} {
+  return [list [$box yMin] [$box yMax]]
+}
+
+# Move the pins on one edge and layer; along is x on the south and north
+# edges and y on the west edge, and low and high bound the stretch in um
+proc move_pins_off_straps {edge layer_name low high} {
+  global block dbu clearance die_width die_height
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set die_y [expr {round($die_height * $dbu)}]
+  set vertical [expr {$edge ne "west"}]
+
+  # Busy stretches: the straps' ends at the edge and the pins already there
+  set busy {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $layer && [on_edge $edge $shape $die_y]} {
+          lassign [span $vertical $shape] from to
+          lappend busy [list [expr {$from - $clearance}] [expr {$to + $clearance}]]
+        }
+      }
+    }
+  }
+  set straps $busy
+
+  # Pins keep the layer's own spacing from each other
+  set spacing [$layer getSpacing]
+  set edge_pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && [on_edge $edge $box $die_y]} {
+          lappend edge_pins [list $bterm $box]
+          lassign [span $vertical $box] from to
+          lappend busy [list [expr {$from - $spacing}] [expr {$to + $spacing}]]
+        }
+      }
+    }
+  }
+
+  # Each pin on a strap to the nearest free track
+  if {$vertical} {
+    set tracks [[$block findTrackGrid $layer] getGridX]
+  } else {
+    set tracks [[$block findTrackGrid $layer] getGridY]
+  }
+  set moved 0
+  foreach entry $edge_pins {
+    lassign $entry bterm box
+    if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[free_at $track $half $others] && ($best eq "" || abs($track - $centre) < abs($best - $centre))} {
-      set best $track
+    lassign [span $vertical $box] from to
+    set half [expr {($to - $from) / 2}]
+    set centre [expr {($to + $from) / 2}]
+    if {[free_at $centre $half $straps]} {
+      continue
     }
+    set own [list [expr {$from - $spacing}] [expr {$to + $spacing}]]
+    set others [lsearch -all -inline -not -exact $busy $own]
+    set best ""
+    foreach track $tracks {
+      if {$track - $half < $low * $dbu || $track + $half > $high * $dbu} {
+        continue
+      }
+      if {[free_at $track $half $others] && ($best eq "" || abs($track - $centre) < abs($best - $centre))} {
+        set best $track
+      }
+    }
+    if {$best eq ""} {
+      error "no free $layer_name track on the $edge edge for [$bterm getName]"
+    }
+    set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+    set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+    switch $edge {
+      west {set location [list [expr {$width / 2}] [expr {double($best) / $dbu}]]}
+      south {set location [list [expr {double($best) / $dbu}] [expr {$height / 2}]]}
+      north {set location [list [expr {double($best) / $dbu}] [expr {$die_height - $height / 2}]]}
+    }
+    place_pin -pin_name [$bterm getName] -layer $layer_name -location $location \
+      -pin_size [list $width $height] -force_to_die_boundary
+    set busy [lsearch -all -inline -not -exact $busy $own]
+    lappend busy [list [expr {$best - $half - $spacing}] [expr {$best + $half + $spacing}]]
+    incr moved
+    progress [format "moved %s off a %s strap to %.3f um along the %s edge" [$bterm getName] $layer_name \
+      [expr {double($best) / $dbu}] $edge]
   }
-  if {$best eq ""} {
-    error "no free M6 track on the west edge for [$bterm getName]"
-  }
-  place_pin -pin_name [$bterm getName] -layer M6 \
-    -location [list [expr {double([$box xMax] - [$box xMin]) / 2 / $dbu}] [expr {double($best) / $dbu}]] \
-    -pin_size [list [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double(2 * $half) / $dbu}]] \
-    -force_to_die_boundary
-  set busy [lsearch -all -inline -not -exact $busy $own]
-  lappend busy [list [expr {$best - $half - $clearance}] [expr {$best + $half + $clearance}]]
-  incr moved
-  progress [format "moved %s off an M6 strap to y = %.3f um" [$bterm getName] [expr {double($best) / $dbu}]]
+  progress "$moved $edge pins moved off the $layer_name straps"
 }
-progress "$moved west pins moved off the M6 straps"
+
+# West edge on M6 within the horizontal arm, south and north edges on M5
+# within the vertical arm
+move_pins_off_straps west M6 [expr {$arm_south + 0.5}] [expr {$arm_north - 0.5}]
+move_pins_off_straps south M5 [expr {$arm_west + 0.5}] [expr {$arm_east - 0.5}]
+move_pins_off_straps north M5 [expr {$arm_west + 0.5}] [expr {$arm_east - 0.5}]
 
 # Supply feed points on the M9 mesh, 24 um apart on each net
 # VDD lands on the VDD strap nearest x = 12 + 24i and VSS on the VSS strap

@@ -550,6 +550,46 @@ foreach quadrant [dict keys $partitions] {
 verdict [expr {$broadcast_pins == 4 * 24 && [llength $shared] == 0}] \
   "$broadcast_pins broadcast and reset pins, each partition's from registers of its own ([llength $shared] shared: [lrange $shared 0 3])"
 
+# Signal pins clear of the supply shapes on their own layer
+# A pin within the layer's spacing of a strap is a fault that the detailed
+# router cannot mend, since neither shape moves.
+set pin_block [ord::get_db_block]
+set supply_shapes {}
+foreach net {VDD VSS} {
+  foreach swire [[$pin_block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        lappend supply_shapes [list [$shape getTechLayer] [box_of $shape]]
+      }
+    }
+  }
+}
+set crowded {}
+set checked 0
+foreach bterm [$pin_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr checked
+      set layer [$box getTechLayer]
+      set spacing [$layer getSpacing]
+      lassign [box_of $box] x1 y1 x2 y2
+      set grown [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+      foreach entry $supply_shapes {
+        lassign $entry shape_layer shape_box
+        if {$shape_layer eq $layer && [overlaps $grown $shape_box]} {
+          lappend crowded "[$bterm getName] on [$layer getName]"
+          break
+        }
+      }
+    }
+  }
+}
+verdict [expr {$checked > 0 && [llength $crowded] == 0}] \
+  "$checked signal pin shapes clear of the supply shapes on their layers ([llength $crowded] within spacing: [lrange $crowded 0 3])"
+
 if {$failures} {
   puts "check> $failures checks failed"
   exit 1
