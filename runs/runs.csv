@@ -8,3 +8,5 @@ first_full_pass_partition,hsw_partition,signoff,32.9,0.0,6.8,0,0,3863,"make gds-
 first_full_pass_top,hsw_top,signoff,22.1,0.0,0.2,0,0,4236,"make gds-hsw_top on the partition's routed views, change of 11 clock leaves, 2 input buffers, 4 buffers and 1 delay cell; extracted, SS setup and FF hold; IR 1.40% VDD and 1.73% VSS, SLVT 10.7%; SIGNOFF FAIL on clocks (124.9 ps at TT), gatesim (synthesized netlist) and structure (unread inputs, since allowed); see first_full_pass.rst"
 rebuild_partition,hsw_partition,signoff,32.7,0.0,8.3,0,0,3861,"extracted, SS setup and FF hold; SIGNOFF PASS; skew 62.8 ps; see rebuild_pass.rst"
 rebuild_top,hsw_top,signoff,43.5,0.0,7.7,0,0,4217,"extracted on the partition's routed views, SS setup and FF hold; SIGNOFF PASS; flat timing skew 77.9 ps and insertion 390.5 ps at SS; see rebuild_pass.rst"
+outline_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from a clean clone of 0d01a1e (build A); extracted, SS setup and FF hold; SIGNOFF PASS once the record was renewed from build B, equal by DEF digest at every stage; die 86.886 x 86.400 um, 54.0% at the start of placement; see outline_pass.rst"
+outline_top,hsw_top,5_2_route (stopped),29.7,0.0,4.7,0,10,n/a (not routed),"make signoff from a clean clone of 0d01a1e (build A); SS setup and FF hold at global route; detailed route stopped after about 20 passes with 10 violations, 7 of them M5 spacing between north-edge pins and register-file straps; die 234.252 x 184.950 um; see outline_pass.rst"
