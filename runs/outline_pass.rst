@@ -358,10 +358,17 @@ spacing) and passed on the top placed again with the fix (967 pin shapes,
 none within spacing).
 
 The top was then built again from its floorplan with the fix, on build A's
-partition. Its placement and clock tree match build A's closely, and global
-route again left no overflow (setup +17.8 ps at SS, hold +5.2 ps at FF,
-28,720 cells). Its detailed route had not finished when this record was
-written, so whether the fix routes clean is not yet known.
+partition. Global route again left no overflow (setup +17.8 ps at SS, hold
++5.2 ps at FF, 28,720 cells), and the detailed route converged this time::
+
+   flow> detailed route done, 0 violations
+   flow> 5_2_route: setup at the slow corner, worst 33.2 ps, total negative 0.0 ps
+   flow> 5_2_route: hold at the fast corner, worst 6.5 ps, total negative 0.0 ps
+   flow> 5_2_route: 0 slew and 0 capacitance violations
+
+The route took 3,045 s and reached no violation after its fifth pass, with
+no M5 fault in any pass. The change stage, the final stage, the sign-off
+and the flat timing of this top were not run.
 
 Before and after
 ----------------
@@ -412,9 +419,10 @@ Before and after
 What failed or was not checked
 ------------------------------
 
-* The top was not routed, changed, signed off or timed flat on the new
-  outline. The pin fix was tried only through placement (and the route
-  below, where it says so), not through sign-off.
+* The top was not changed, signed off or timed flat on the new outline. The
+  pin fix was tried through detailed route only, on a top built from the
+  working tree (the same scripts as the commit that follows 0d01a1e with
+  the fix), not from a clean clone.
 * The top's placement differs between the two builds in one cell's
   orientation, whose cause was not found. The top's databases after global
   route were not compared, since build B was stopped.

@@ -10,3 +10,4 @@ rebuild_partition,hsw_partition,signoff,32.7,0.0,8.3,0,0,3861,"extracted, SS set
 rebuild_top,hsw_top,signoff,43.5,0.0,7.7,0,0,4217,"extracted on the partition's routed views, SS setup and FF hold; SIGNOFF PASS; flat timing skew 77.9 ps and insertion 390.5 ps at SS; see rebuild_pass.rst"
 outline_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from a clean clone of 0d01a1e (build A); extracted, SS setup and FF hold; SIGNOFF PASS once the record was renewed from build B, equal by DEF digest at every stage; die 86.886 x 86.400 um, 54.0% at the start of placement; see outline_pass.rst"
 outline_top,hsw_top,5_2_route (stopped),29.7,0.0,4.7,0,10,n/a (not routed),"make signoff from a clean clone of 0d01a1e (build A); SS setup and FF hold at global route; detailed route stopped after about 20 passes with 10 violations, 7 of them M5 spacing between north-edge pins and register-file straps; die 234.252 x 184.950 um; see outline_pass.rst"
+outline_top_pins,hsw_top,5_2_route,33.2,0.0,6.5,0,0,n/a (not extracted),"top rebuilt from its floorplan with south and north M5 pins moved off the straps, on build A's partition; SS setup and FF hold after detailed route with estimated parasitics; 0 violations after 5 passes, 3,045 s; change stage and sign-off not run; see outline_pass.rst"
