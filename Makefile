@@ -183,24 +183,28 @@ views-%: final-%
 	$(call run_stage,$*,6_views_fast,$(call views_inputs,$*),$(BUILD)/$*/views/$*_fast.lib,\
 	  VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
-# Sign-off of both levels: each level's own checks and the sign-off command
-# on its final database, GDS and views. The partition's sign-off runs beside
-# the top's build, which needs only the partition's views and layout. The
-# top's sign-off and the checks across the levels follow. Every step runs
-# even after a failure, and the target fails at the end if any did.
+# Sign-off of both closures. The frozen partition's sign-off and its change
+# on the updated kit run beside the frozen top's build, which needs only the
+# partition's views and layout. The frozen top's sign-off runs beside the
+# top's change. The checks across the levels follow. Every step runs even
+# after a failure, and the target fails at the end if any did.
 .PHONY: signoff signoff-hsw_partition signoff-hsw_top
 signoff:
 	@failed=""; \
 	start=$$(date +%s); \
-	echo "signoff: the partition's sign-off beside the top's build"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_partition gds-hsw_top || failed="$$failed signoff-hsw_partition-or-gds-hsw_top"; \
-	for step in signoff-hsw_top check-flat-timing check-level-report check-abstract; do \
+	echo "signoff: the partition's sign-off and change beside the top's build"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_partition signoff-eco-hsw_partition gds-hsw_top \
+	  || failed="$$failed signoff-hsw_partition-or-signoff-eco-hsw_partition-or-gds-hsw_top"; \
+	echo "signoff: the top's sign-off beside its change"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_top top-eco || failed="$$failed signoff-hsw_top-or-top-eco"; \
+	for step in check-flat-timing check-level-report check-abstract signoff-eco-hsw_top check-flat-timing-eco \
+	  check-level-report-eco; do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	echo "signoff: every level and check of both closures passed"
 
 signoff-hsw_partition: gds-hsw_partition views-hsw_partition check-floorplan-hsw_partition
 	$(MAKE) check-scan-partition SCAN_PARTITION_NETLIST=$(BUILD)/hsw_partition/6_final.v
@@ -265,3 +269,9 @@ ci-top:
 
 # Change on the updated kit
 -include flow/eco/eco.mk
+
+# Capacitance of the updated kit on one placed and one routed net
+-include checks/kit_rc/kit_rc.mk
+
+# Hand-off views of both levels and closures
+-include flow/handoff.mk

@@ -48,7 +48,9 @@ set top_netlist [setting FLAT_TOP_NETLIST build/signoff/hsw_top/layout/final.v]
 set partition_spef [setting FLAT_PARTITION_SPEF build/signoff/hsw_partition/parasitics/$kit.spef]
 set top_spef [setting FLAT_TOP_SPEF build/signoff/hsw_top/parasitics/$kit.spef]
 set sdc [setting FLAT_SDC constraints/hsw_top.sdc]
-set lib_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+
+# Liberty of the installed kit, or of the updated copy that FLAT_KIT names
+set lib_dir [setting FLAT_KIT [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]/lib/NLDM
 
 set liberty {}
 foreach vt {LVT RVT SLVT} {

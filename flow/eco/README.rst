@@ -10,34 +10,42 @@ as they are, and the change's netlist holds no banned cell.
 The frozen stages always read the installed kit, and the change never
 writes their folder. The change stages read the updated copy that
 ``make kit-update`` writes into ``build/kit_update``, and write everything
-into a folder of their own, ``build/hsw_partition_eco``, which no frozen
-stage of the top reads.
+into folders of their own, ``build/hsw_partition_eco`` and
+``build/hsw_top_eco``. The top's change reads the partition's changed views
+and layout through ``PARTITION_VIEWS`` and ``PARTITION_GDS``, which its own
+stages set and no frozen stage of the top lists.
 
 Running the change
 ------------------
 
-You run the partition's change from the repository's root, once its frozen
-level has been built to the final database:
+You run the change from the repository's root. Each target builds the
+frozen level first if it is missing:
 
 .. code-block:: sh
 
-   make final-hsw_partition         # the frozen partition, on the installed kit
-   make partition-eco               # the kit update, the change, GDS, views and checks
-   signoff run signoff/hsw_partition_eco.toml
+   make signoff-eco-hsw_partition   # kit update, partition change, scan check, sign-off
+   make signoff-eco-hsw_top         # top change on the partition's, scan check, sign-off
+   make check-flat-timing-eco       # flat timing across both changed levels
+   make check-level-report-eco      # Vt mix, utilization and channels
 
-``ECO_KIT`` names another updated kit and ``ECO_FROZEN`` another frozen
-folder. ``THREADS`` and ``ROUTE_THREADS`` set the thread counts, as for the
+``make signoff`` runs these after the frozen closure, the partition's change
+beside the frozen top's build and the top's change beside the frozen top's
+sign-off. ``ECO_KIT`` names another updated kit, and ``ECO_FROZEN`` and
+``ECO_FROZEN_TOP`` other frozen folders. ``THREADS`` and ``ROUTE_THREADS`` set the thread counts, as for the
 frozen stages.
 
-.. list-table:: Stages of the partition's change
+.. list-table:: Stages of the partition's change. The top's stages are
+   ``top-eco-rounds``, ``top-eco-final``, ``top-eco-gds`` and
+   ``top-eco-timing``, with the same scripts and outputs in
+   ``build/hsw_top_eco/``.
    :header-rows: 1
 
    * - Target
      - Script
      - Output in ``build/hsw_partition_eco/``
    * - ``partition-eco-rounds``
-     - ``flow/eco/partition_eco_rounds.sh``, which runs ``eco_timing.tcl``
-       and ``partition_eco.tcl`` in turn
+     - ``flow/eco/level_eco_rounds.sh``, which runs ``eco_timing.tcl``
+       and ``level_eco.tcl`` in turn
      - ``5_3_eco.odb``, and for each round ``eco_N_before.spef`` and
        ``eco_N.odb``
    * - ``partition-eco-final``
@@ -78,14 +86,23 @@ rounds. Otherwise the round's change session does the following:
    footprint. An xp33 drive becomes the weakest stronger drive of the same
    function and flavour, of the same width where one exists.
 #. On the round's extracted parasitics, it repairs slew, capacitance and
-   fanout, then setup with a 10 ps margin, then hold, with the banned cells
+   fanout, then setup with the flow's 20 ps reserve as margin, then hold,
+   with the banned cells
    barred by name as well as by their ``dont_use`` mark. Pin swaps, clones
    and buffer removal are left out, because each rewires a cell that keeps
    its master.
 #. It legalizes the new and resized cells with every other cell locked,
-   routes the nets of those cells again and checks antennas.
+   routes the nets of those cells again and checks antennas. At the top, the
+   first round routes every signal net again, as the flow's own change stage
+   does there, because new buffers' wires in the 12 um channels between the
+   partitions do not route clean alone. A later round at the top whose
+   changed nets leave violations routes the whole level again once.
 
-There are at most three rounds. The final stage then fills the rows and
+There are at most three rounds. Each round's timing also lists the
+functional endpoints that end below the 20 ps setup reserve at the slow
+corner, in ``reports/eco_N_before.below_reserve.txt``, with their count in
+the round's figures. The reserve is kept where the repair can keep it, and
+these lists name the paths where it could not. The final stage then fills the rows and
 extracts the result with the updated rules.
 
 Checks
@@ -96,9 +113,17 @@ and the change's netlist, lists every banned cell that it finds and fails on
 any. ``make check-eco-banned-bad`` makes one scan flop of a copy of that
 netlist SLVT and expects the check to fail on it.
 
-The sign-off configuration ``signoff/hsw_partition_eco.toml`` has the same
-limits as the partition's. Its corners read the updated kit's Liberty and
-extraction rules, and its ``[frozen]`` table holds the ports, outline, pins
-and their order, the logic and the clock tree to the frozen database.
-Equivalence is proved against the frozen synthesized netlist, since the
-change keeps the function.
+The sign-off configurations ``signoff/hsw_partition_eco.toml`` and
+``signoff/hsw_top_eco.toml`` include the same locked limits and the same
+shared settings (``signoff/hsw_partition.common.toml`` and
+``signoff/hsw_top.common.toml``) as the frozen levels'. Their corners read the
+updated kit's Liberty and extraction rules, and their ``[frozen]`` tables
+hold the ports, outline, pins and their order, the logic and the clock tree
+to the frozen databases. Equivalence is proved against the frozen
+synthesized netlists, since the change keeps the function. The top's
+configuration takes the partition's LEF, GDS, Liberty and sign-off report
+from the partition's change.
+
+``make check-flat-timing-eco`` times both changed levels flat at the slow
+and fast corners, on the parasitics that each level's sign-off extracted with
+the updated rules and with the updated kit's Liberty.

@@ -19,8 +19,8 @@ eco_env := LEVEL=hsw_partition PLATFORM_DIR=$(ECO_KIT) ECO_FROZEN=$(ECO_FROZEN)
 # change wrote it.
 eco_kit_inputs = $(ECO_KIT).stamp flow/eco/kit_update.py
 eco_partition_inputs = $(eco_kit_inputs) $(call tree_inputs,hsw_partition) flow/scripts/clock_tree.tcl
-eco_rounds_inputs = $(eco_partition_inputs) $(ECO_FROZEN)/6_final.stamp $(ECO_FROZEN)/6_final.odb \
-  flow/eco/eco_timing.tcl flow/eco/partition_eco.tcl flow/eco/partition_eco_rounds.sh
+eco_round_scripts = flow/eco/eco_timing.tcl flow/eco/level_eco.tcl flow/eco/level_eco_rounds.sh
+eco_rounds_inputs = $(eco_partition_inputs) $(ECO_FROZEN)/6_final.stamp $(ECO_FROZEN)/6_final.odb $(eco_round_scripts)
 eco_final_inputs = $(eco_partition_dir)/5_3_eco.stamp $(eco_partition_inputs) flow/common/final.tcl
 eco_gds_inputs = $(eco_partition_dir)/6_final.stamp flow/common/gds.py
 eco_views_inputs = $(eco_partition_dir)/6_final.stamp $(eco_partition_inputs) flow/common/views.tcl
@@ -33,8 +33,9 @@ eco_timing_inputs = $(eco_partition_dir)/6_final.stamp $(eco_partition_inputs) f
 partition-eco: partition-eco-gds partition-eco-views partition-eco-timing
 	$(PYTHON) flow/eco/banned_cells.py --banned $(ECO_KIT)/banned_cells.txt --netlist $(eco_partition_dir)/6_final.v
 
-# Stop with a plain message while the frozen partition is missing
-check-eco-frozen-partition:
+# Build the frozen partition first unless another folder is named, and
+# stop with a plain message while its final database is missing
+check-eco-frozen-partition: $(if $(filter $(BUILD)/hsw_partition,$(ECO_FROZEN)),final-hsw_partition)
 	@for file in $(ECO_FROZEN)/6_final.stamp $(ECO_FROZEN)/6_final.odb; do \
 	  if [ ! -f $$file ]; then \
 	    echo "$(ECO_PARTITION): $$file is missing; run make final-hsw_partition, or name another frozen folder in ECO_FROZEN"; \
@@ -47,7 +48,7 @@ check-eco-frozen-partition:
 partition-eco-rounds: kit-update check-eco-frozen-partition
 	$(call run_stage,$(ECO_PARTITION),5_3_eco,$(eco_rounds_inputs),$(eco_partition_dir)/5_3_eco.odb,\
 	  $(eco_env) TIMING_COMMAND='$(OPENROAD)' ROUTE_COMMAND='THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE)' \
-	  bash flow/eco/partition_eco_rounds.sh)
+	  bash flow/eco/level_eco_rounds.sh)
 
 # Fill, final database, netlist, DEF and parasitics by the flow's own final stage
 partition-eco-final: partition-eco-rounds
@@ -75,6 +76,85 @@ partition-eco-timing: partition-eco-final
 	@echo "$(ECO_PARTITION): figure, before the change, after it"
 	@join <(sort $(eco_partition_dir)/reports/eco_1_before.figures.txt) \
 	  <(sort $(eco_partition_dir)/reports/7_timing.figures.txt) | column -t
+
+# The top's change, on its frozen final database and the partition's
+# change. Its stages read the partition's views and layout from the
+# partition's change folder, through variables that no frozen stage of the
+# top lists.
+ECO_FROZEN_TOP ?= $(BUILD)/hsw_top
+ECO_TOP := hsw_top_eco
+eco_top_dir := $(BUILD)/$(ECO_TOP)
+eco_top_env := LEVEL=hsw_top PLATFORM_DIR=$(ECO_KIT) ECO_FROZEN=$(ECO_FROZEN_TOP) \
+  PARTITION_VIEWS=$(eco_partition_dir)/views PARTITION_GDS=$(eco_partition_dir)/6_final.gds
+
+# Stage inputs of the top's change, the partition's changed views among them
+eco_top_views = $(addprefix $(eco_partition_dir)/views/,hsw_partition.lef hsw_partition_slow.lib \
+  hsw_partition_typical.lib hsw_partition_fast.lib hsw_partition_clock.txt)
+eco_top_inputs = $(eco_kit_inputs) $(call tree_inputs,hsw_top) flow/scripts/clock_tree.tcl \
+  $(eco_partition_dir)/6_views_fast.stamp $(eco_top_views)
+eco_top_rounds_inputs = $(eco_top_inputs) $(ECO_FROZEN_TOP)/6_final.stamp $(ECO_FROZEN_TOP)/6_final.odb $(eco_round_scripts)
+eco_top_final_inputs = $(eco_top_dir)/5_3_eco.stamp $(eco_top_inputs) flow/common/final.tcl
+eco_top_gds_inputs = $(eco_top_dir)/6_final.stamp flow/common/gds.py $(eco_partition_dir)/6_gds.stamp
+eco_top_timing_inputs = $(eco_top_dir)/6_final.stamp $(eco_top_inputs) flow/eco/eco_timing.tcl
+
+.PHONY: top-eco top-eco-rounds top-eco-final top-eco-gds top-eco-timing check-eco-frozen-top
+
+# Every change stage of the top, its timing and its banned-cell check
+top-eco: top-eco-gds top-eco-timing
+	$(PYTHON) flow/eco/banned_cells.py --banned $(ECO_KIT)/banned_cells.txt --netlist $(eco_top_dir)/6_final.v
+
+check-eco-frozen-top: $(if $(filter $(BUILD)/hsw_top,$(ECO_FROZEN_TOP)),final-hsw_top)
+	@for file in $(ECO_FROZEN_TOP)/6_final.stamp $(ECO_FROZEN_TOP)/6_final.odb; do \
+	  if [ ! -f $$file ]; then \
+	    echo "$(ECO_TOP): $$file is missing; run make final-hsw_top, or name another frozen folder in ECO_FROZEN_TOP"; \
+	    exit 1; \
+	  fi; \
+	done
+
+# Rounds as at the partition. The first round routes the whole top again.
+top-eco-rounds: kit-update partition-eco-views check-eco-frozen-top
+	$(call run_stage,$(ECO_TOP),5_3_eco,$(eco_top_rounds_inputs),$(eco_top_dir)/5_3_eco.odb,\
+	  $(eco_top_env) TIMING_COMMAND='$(OPENROAD)' ROUTE_COMMAND='THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE)' \
+	  bash flow/eco/level_eco_rounds.sh)
+
+top-eco-final: top-eco-rounds
+	$(call run_stage,$(ECO_TOP),6_final,$(eco_top_final_inputs),$(eco_top_dir)/6_final.odb,\
+	  $(eco_top_env) $(OPENROAD) flow/common/final.tcl)
+
+top-eco-gds: top-eco-final partition-eco-gds
+	$(call run_stage,$(ECO_TOP),6_gds,$(eco_top_gds_inputs),$(eco_top_dir)/6_final.gds,\
+	  $(eco_top_env) GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON) flow/common/gds.py)
+
+top-eco-timing: top-eco-final
+	$(call run_stage,$(ECO_TOP),7_timing,$(eco_top_timing_inputs),$(eco_top_dir)/reports/7_timing.figures.txt,\
+	  $(eco_top_env) ECO_INPUT=$(eco_top_dir)/6_final.odb ECO_NAME=7_timing $(OPENROAD) flow/eco/eco_timing.tcl)
+	@echo "$(ECO_TOP): figure, before the change, after it"
+	@join <(sort $(eco_top_dir)/reports/eco_1_before.figures.txt) \
+	  <(sort $(eco_top_dir)/reports/7_timing.figures.txt) | column -t
+
+# Sign-off of both levels of the change, with the project's own checks on
+# the changed netlists. The chains are those of the frozen levels, since
+# the change restitches none.
+.PHONY: signoff-eco-hsw_partition signoff-eco-hsw_top check-flat-timing-eco check-level-report-eco
+
+signoff-eco-hsw_partition: partition-eco
+	$(MAKE) check-scan-partition SCAN_PARTITION_NETLIST=$(eco_partition_dir)/6_final.v CHECK_BUILD=$(BUILD)/checks/eco
+	$(SIGNOFF) run signoff/hsw_partition_eco.toml -j $(THREADS)
+
+signoff-eco-hsw_top: top-eco
+	$(MAKE) check-scan-top SCAN_TOP_NETLIST=$(eco_top_dir)/6_final.v \
+	  SCAN_TOP_PARTITION_NETLIST=$(eco_partition_dir)/6_final.v CHECK_BUILD=$(BUILD)/checks/eco
+	$(SIGNOFF) run signoff/hsw_top_eco.toml -j $(THREADS)
+
+# Flat timing across both changed levels on their sign-off parasitics,
+# extracted with the updated rules, and the updated kit's Liberty
+check-flat-timing-eco:
+	$(call flat_timing,$(BUILD)/checks/eco/flat,$(BUILD)/signoff/hsw_partition_eco/layout/final.v,\
+	  $(BUILD)/signoff/hsw_top_eco/layout/final.v,$(BUILD)/signoff/hsw_partition_eco/parasitics/KIT.spef,\
+	  $(BUILD)/signoff/hsw_top_eco/parasitics/KIT.spef,FLAT_KIT=$(ECO_KIT))
+
+check-level-report-eco:
+	$(MAKE) check-level-report LEVEL_PARTITION_ODB=$(eco_partition_dir)/6_final.odb LEVEL_TOP_ODB=$(eco_top_dir)/6_final.odb
 
 # No banned cell in a change's netlist
 ECO_NETLIST ?= $(eco_partition_dir)/6_final.v

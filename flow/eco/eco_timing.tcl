@@ -77,6 +77,23 @@ foreach mode {func shift} {
     }
   }
   report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $report_dir/$name.$mode.timing.txt
+
+  # List the functional endpoints that end below the setup reserve at the
+  # slow corner
+  if {$mode eq "func"} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set reserve_channel [open $report_dir/$name.below_reserve.txt w]
+    puts $reserve_channel [format "# functional endpoints below the %.0f ps setup reserve at the slow corner" $setup_margin]
+    foreach path $paths {
+      puts $reserve_channel [format "%8.1f %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    close $reserve_channel
+    puts $channel "func_setup_slow_below_reserve [llength $paths]"
+    progress [format "%s: %d functional endpoints below the %.0f ps setup reserve at the slow corner" \
+      $name [llength $paths] $setup_margin]
+  }
   report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 >> $report_dir/$name.$mode.timing.txt
 }
 

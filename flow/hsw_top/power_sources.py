@@ -7,7 +7,7 @@ import sys
 # Read the arguments
 parser = argparse.ArgumentParser(description="copy the top's M9 feed points into its sign-off configuration, or compare them")
 parser.add_argument("--points", required=True, help="power_sources.toml written by the top's floorplan stage")
-parser.add_argument("--config", default="signoff/hsw_top.toml")
+parser.add_argument("--config", default="signoff/hsw_top.common.toml")
 parser.add_argument("--check", action="store_true", help="fail if the configuration differs, and change nothing")
 arguments = parser.parse_args()
 

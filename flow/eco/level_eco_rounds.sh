@@ -31,8 +31,8 @@ for round in 1 2 3; do
     break
   fi
   echo "flow> round $round: $count figures miss, changing the database"
-  env ECO_INPUT="$input" ECO_SPEF="$BUILD_DIR/eco_${round}_before.spef" ECO_OUTPUT="eco_$round" \
-    $ROUTE_COMMAND flow/eco/partition_eco.tcl
+  env ECO_ROUND=$round ECO_INPUT="$input" ECO_SPEF="$BUILD_DIR/eco_${round}_before.spef" ECO_OUTPUT="eco_$round" \
+    $ROUTE_COMMAND flow/eco/level_eco.tcl
   input="$BUILD_DIR/eco_$round.odb"
 done
 

@@ -197,13 +197,11 @@ dict for {name driver} $clock_drivers {
 # Repair slew, capacitance and fanout, then setup and hold, with allowed
 # cells only. Pin swaps, clones and buffer removal are left out, since each
 # rewires a cell that keeps its master, and its nets would keep their old
-# wires. The setup margin is smaller than the flow's, whose reserve was
-# kept for this update.
-set eco_setup_margin 10
+# wires. The setup margin is the flow's reserve, kept where the repair
+# can keep it.
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization_pct \
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization_pct \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set setup_margin $eco_setup_margin
 repair_hold
 
 # Find the new and resized cells
@@ -256,6 +254,29 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
+# Destroy every signal wire, to be routed again on the guides
+proc destroy_signal_wires {} {
+  global block touched
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+    }
+  }
+  progress "every signal wire destroyed, to be routed again on the global route's guides"
+}
+
+# At a level that holds hardened partitions, route the whole level again in
+# the first round, as the flow's change stage does there. Routed again
+# alone, new buffers' long wires in the 12 um channels between the
+# partitions kept hundreds of shorts.
+set round $::env(ECO_ROUND)
+set holds_blocks [expr {[info exists block_names] && [llength $block_names] > 0}]
+set full_route [expr {$holds_blocks && $round == 1}]
+if {$full_route} {
+  destroy_signal_wires
+}
+
 # Route them in detail. A pin of an untouched net that has lost its access
 # point (DRT-1231) stops the router, so that net is routed again too, at
 # most three times.
@@ -287,6 +308,16 @@ for {set attempt 1} {[dict size $touched]} {incr attempt} {
     progress "$pin has no access point, so [$net getName] is routed again too"
   }
   global_route -end_incremental
+}
+
+# Route a later round's level with partitions again in full, once, when its
+# changed nets alone did not route clean
+if {$markers > 0 && $holds_blocks && !$full_route} {
+  progress "$markers violations on the changed nets alone, so the whole level is routed again"
+  destroy_signal_wires
+  detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed $route_seed \
+    -droute_end_iter $route_iterations -verbose 1
+  set markers [drt::detailed_route_num_drvs]
 }
 progress "[dict size $touched] nets routed again, $markers violations"
 
