@@ -64,6 +64,7 @@ views_inputs = $(BUILD)/$(1)/6_final.stamp flow/common/views.tcl flow/scripts/cl
 # Each run writes its key and the digest of every input beside its log. The
 # key chains through the earlier stamps, so two runs with different keys had
 # different inputs. Inputs edited while the stage runs leave no stamp.
+# With STAGE_QUERY set, a stage only says whether it would run.
 # Arguments: level, stage, input files, output file, command.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -76,6 +77,8 @@ define run_stage
 	stamp=$(BUILD)/$(1)/$(2).stamp; \
 	if [ -f $$stamp ] && [ -f $(4) ] && [ "$$(cat $$stamp)" = "$$key" ]; then \
 	  echo "$(1) $(2): inputs unchanged since the last run, kept"; \
+	elif [ -n "$(STAGE_QUERY)" ]; then \
+	  echo "$(1) $(2): inputs changed, would run"; \
 	else \
 	  echo "$(1) $(2): running with key $$key, log in $(BUILD)/$(1)/logs/$(2).log"; \
 	  rm -f $$stamp; \
