@@ -113,6 +113,39 @@ foreach line $lines {
     lappend changed $buffer
     progress [format "gave the %d macro clock pins of %s a %s at (%.1f, %.1f) um" [llength $loads] $name \
       $argument [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  } elseif {$kind eq "split"} {
+    set net [$block findNet $name]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry [lindex $line 3] {
+      lassign $entry inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [llength $changed]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $argument] eco_clock_buffer$index]
+    set output [odb::dbNet_create $block eco_clock_net$index]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+
+    # Place the buffer halfway from the driver to the loads' centre
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed $buffer
+    progress [format "gave %d clock pins of %s a %s at (%.1f, %.1f) um, halfway from the driver" [llength $loads] \
+      $name $argument [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   } elseif {$kind eq "delay"} {
     set inst [$block findInst $name]
     set iterm [$inst findITerm $argument]

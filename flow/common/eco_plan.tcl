@@ -47,6 +47,7 @@ report_stage $eco_before
 set eco_clock_slew_ps 57.0
 set eco_signal_slew_ps 300.0
 set eco_clock_buffer BUFx12f_ASAP7_75t_L
+set eco_split_buffer BUFx4f_ASAP7_75t_L
 set eco_upsizing {
   BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f
   ICGx5 ICGx6p67DC ICGx6p67DC ICGx8DC
@@ -86,6 +87,7 @@ set plan [open $plan_file w]
 # margin, each given the next larger drive
 set clock_drivers [dict create]
 set register_over [dict create]
+set slow_registers [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set slew [typical_slew $pin]
   if {$slew <= $eco_clock_slew_ps} {
@@ -95,6 +97,7 @@ foreach pin [sta::all_registers -clock_pins] {
   dict set clock_drivers [$driver getName] $driver
   if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
     dict set register_over [$driver getName] 1
+    dict lappend slow_registers [$driver getName] $pin
   }
   progress [format "clock pin %s at %.1f ps, driven by %s" [get_full_name $pin] $slew [$driver getName]]
 }
@@ -122,11 +125,28 @@ dict for {name driver} $clock_drivers {
   }
   set master [[$driver getMaster] getName]
   set larger [larger_cell $master]
-  if {$larger eq ""} {
-    error "no larger cell than $master for clock driver $name"
+  if {$larger ne ""} {
+    puts $plan [list resize $name $larger]
+    progress "plan: clock driver $name from $master to $larger"
+    continue
   }
-  puts $plan [list resize $name $larger]
-  progress "plan: clock driver $name from $master to $larger"
+
+  # A leaf whose driver has no larger drive gives its slow registers a
+  # buffer of their own, halfway along the wire to them. At the top, a
+  # reset synchronizer by the west edge hung 81 um from its leaf buffer,
+  # and its clock pin read 86.8 ps at TT on the strongest buffer.
+  set pins {}
+  if {[dict exists $slow_registers $name]} {
+    foreach pin [dict get $slow_registers $name] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $pins]} {
+    error "no larger cell than $master for clock driver $name, and no register of its own over the limit"
+  }
+  puts $plan [list split [$net getName] $eco_split_buffer $pins]
+  progress "plan: [llength $pins] slow clock pins of [$net getName] moved to a $eco_split_buffer halfway to them"
 }
 
 # Signal nets whose slew at the slow corner comes within the margin of the
@@ -168,6 +188,11 @@ dict for {net_name driver} $signal_nets {
 # Timing repair at global route leaves a few such endpoints, such as the
 # warp port's clock gate enables, whose gates the clock stage delays.
 set eco_setup_room_ps 60.0
+
+# A delay cell ahead of a macro pin drives some 10 fF, which at the top
+# made it 156 ps slow at the slow corner where the plan had counted on
+# less than the 60 ps of room above
+set eco_macro_setup_room_ps 200.0
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 # Read every path before asking for setup slack, which times again and
 # frees the paths (reading one afterwards crashed the timer)
@@ -182,10 +207,21 @@ foreach entry $hold_ends {
     error [format "hold slack %.1f ps at the port %s, which a delay cell cannot mend here" $slack [get_full_name $pin]]
   }
   set setup [get_property $pin slack_max]
-  if {$setup < $eco_setup_room_ps} {
-    error [format "hold slack %.1f ps at %s, whose setup slack of %.1f ps leaves no room" $slack [get_full_name $pin] $setup]
-  }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set room $eco_setup_room_ps
+  if {[[$inst getMaster] isBlock]} {
+    set room $eco_macro_setup_room_ps
+  }
+
+  # Leave a pin without room if its hold is met, and stop on one that misses
+  if {$setup < $room} {
+    if {$slack < 0} {
+      error [format "hold slack %.1f ps at %s, whose setup slack of %.1f ps leaves no room" $slack [get_full_name $pin] $setup]
+    }
+    progress [format "plan: %s left at hold slack %.1f ps, since its setup slack of %.1f ps is below %.0f ps" \
+      [get_full_name $pin] $slack $setup $room]
+    continue
+  }
   set pin_name [get_property $pin lib_pin_name]
   puts $plan [list delay [$inst getName] $pin_name $eco_delay_cell]
   progress [format "plan: %s ahead of %s/%s, hold slack %.1f ps, setup slack %.1f ps" $eco_delay_cell \
