@@ -16,6 +16,23 @@ hsw_partition,setup_slack_ns,0.033926
 hsw_partition,synth_cells,26067
 hsw_partition,timed_endpoints,16374
 hsw_partition,wire_length_um,161562
+hsw_partition_eco,bench_intake_hits_per_cycle,2
+hsw_partition_eco,bench_warp_interval_cycles,16
+hsw_partition_eco,bench_winner_loop_cycles,11
+hsw_partition_eco,bench_workload_window_end_ns,9047
+hsw_partition_eco,bench_workload_window_start_ns,5205
+hsw_partition_eco,cell_area_um2,3860.97
+hsw_partition_eco,core_area_um2,7320.97
+hsw_partition_eco,die_area_um2,7506.95
+hsw_partition_eco,excepted_endpoints,0
+hsw_partition_eco,exceptions,2
+hsw_partition_eco,hold_slack_ns,0.009949
+hsw_partition_eco,period_ns,1
+hsw_partition_eco,power_mw,31.4448
+hsw_partition_eco,setup_slack_ns,0.02436
+hsw_partition_eco,synth_cells,26067
+hsw_partition_eco,timed_endpoints,16374
+hsw_partition_eco,wire_length_um,161615
 hsw_top,bench_intake_hits_per_cycle,2
 hsw_top,bench_warp_interval_cycles,16
 hsw_top,bench_winner_loop_cycles,11
