@@ -26,6 +26,18 @@ if {![grt::have_routes]} {
 # Keep the global route in step with the edits
 global_route -start_incremental
 
+# First index from the count of changed cells whose cell and net names are
+# both free. A second round finds the first round's names taken, and
+# dbInst_create and dbNet_create return nothing for a name in use.
+proc free_index {cell_prefix net_prefix} {
+  global block changed
+  set index [llength $changed]
+  while {[$block findInst $cell_prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 # Make the planned edits: each resize swaps the master in place, each
 # buffer goes to the centre of its net's loads and drives them all, and
 # each delay cell goes beside its endpoint and drives that pin alone
@@ -60,7 +72,7 @@ foreach line $lines {
     if {![llength $loads]} {
       error "net $name has no loads to buffer"
     }
-    set index [llength $changed]
+    set index [free_index eco_buffer eco_net]
     set buffer [odb::dbInst_create $block $buffer_master eco_buffer$index]
     set output [odb::dbNet_create $block eco_net$index]
     foreach iterm $loads {
@@ -96,7 +108,7 @@ foreach line $lines {
         incr sum_y $y
       }
     }
-    set index [llength $changed]
+    set index [free_index eco_clock_buffer eco_clock_net]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $argument] eco_clock_buffer$index]
     set output [odb::dbNet_create $block eco_clock_net$index]
     $output setSigType CLOCK
@@ -126,7 +138,7 @@ foreach line $lines {
       incr sum_x $x
       incr sum_y $y
     }
-    set index [llength $changed]
+    set index [free_index eco_clock_buffer eco_clock_net]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $argument] eco_clock_buffer$index]
     set output [odb::dbNet_create $block eco_clock_net$index]
     $output setSigType CLOCK
@@ -150,7 +162,7 @@ foreach line $lines {
     set inst [$block findInst $name]
     set iterm [$inst findITerm $argument]
     set net [$iterm getNet]
-    set index [llength $changed]
+    set index [free_index eco_delay eco_delay_net]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $line 3]] eco_delay$index]
     set output [odb::dbNet_create $block eco_delay_net$index]
     $iterm disconnect
