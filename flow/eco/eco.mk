@@ -153,8 +153,11 @@ check-flat-timing-eco:
 	  $(BUILD)/signoff/hsw_top_eco/layout/final.v,$(BUILD)/signoff/hsw_partition_eco/parasitics/KIT.spef,\
 	  $(BUILD)/signoff/hsw_top_eco/parasitics/KIT.spef,FLAT_KIT=$(ECO_KIT))
 
+# Level report of the changed databases, with the start of placement read
+# from the frozen floorplans, which the change keeps
 check-level-report-eco:
-	$(MAKE) check-level-report LEVEL_PARTITION_ODB=$(eco_partition_dir)/6_final.odb LEVEL_TOP_ODB=$(eco_top_dir)/6_final.odb
+	$(MAKE) check-level-report LEVEL_PARTITION_ODB=$(eco_partition_dir)/6_final.odb LEVEL_TOP_ODB=$(eco_top_dir)/6_final.odb \
+	  LEVEL_PARTITION_FLOORPLAN=$(ECO_FROZEN)/2_floorplan.odb LEVEL_TOP_FLOORPLAN=$(ECO_FROZEN_TOP)/2_floorplan.odb
 
 # No banned cell in a change's netlist
 ECO_NETLIST ?= $(eco_partition_dir)/6_final.v
