@@ -148,10 +148,11 @@ signoff-eco-hsw_top: top-eco
 
 # Flat timing across both changed levels on their sign-off parasitics,
 # extracted with the updated rules, and the updated kit's Liberty
+eco_flat_partition = $(BUILD)/signoff/hsw_partition_eco
+eco_flat_top = $(BUILD)/signoff/hsw_top_eco
 check-flat-timing-eco:
-	$(call flat_timing,$(BUILD)/checks/eco/flat,$(BUILD)/signoff/hsw_partition_eco/layout/final.v,\
-	  $(BUILD)/signoff/hsw_top_eco/layout/final.v,$(BUILD)/signoff/hsw_partition_eco/parasitics/KIT.spef,\
-	  $(BUILD)/signoff/hsw_top_eco/parasitics/KIT.spef,FLAT_KIT=$(ECO_KIT))
+	$(call flat_timing,$(BUILD)/checks/eco/flat,$(eco_flat_partition)/layout/final.v,$(eco_flat_top)/layout/final.v,\
+	  $(eco_flat_partition)/parasitics/KIT.spef,$(eco_flat_top)/parasitics/KIT.spef,FLAT_KIT=$(ECO_KIT))
 
 # Level report of the changed databases, with the start of placement read
 # from the frozen floorplans, which the change keeps
