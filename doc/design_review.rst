@@ -256,9 +256,12 @@ faults were kept, and the last column names the run that covers each.
        the updated copy through a variable of their own, keyed on the
        content of the update script and of every file it writes, and write
        to build folders of their own.
-     - Not yet run. The change on the updated kit must show the frozen
-       databases' digests unchanged after it runs, and that a changed
-       capacitance in the update reruns only the change's stages.
+     - The *Change on the updated kit* run record. Sections *Frozen
+       databases*, the frozen final databases' digests equal before and
+       after both changes and their sign-off, and *Stages that a changed
+       update runs again*, where an update at 12% in place of 10% moved
+       only the partition's change stages. The top's change stages were
+       not asked there.
    * - E2
      - The partition's change writes its views into the folder that the
        frozen top's stages read, so make builds the frozen top again on the
@@ -269,8 +272,10 @@ faults were kept, and the last column names the run that covers each.
        top's change reads through variables that no frozen top stage lists.
        ``make signoff`` runs the frozen levels and their sign-off, then the
        update, the partition's change and the top's change.
-     - Not yet run. ``make signoff`` from a clean clone with the change on
-       the updated kit must leave the frozen top's digest unchanged.
+     - The *Change on the updated kit* run record. The top's change read
+       the partition's changed views from their own folder, and the frozen
+       top's digest stayed the same. The whole ``make signoff`` of both
+       closures has not yet run from a clean clone.
    * - E3
      - The top placed twice from the same inputs gave 26,413 and 26,632
        cells and +104.4 and +88.0 ps. The database that is closed and
@@ -295,4 +300,7 @@ faults were kept, and the last column names the run that covers each.
        the updated rules, edits in a fresh session, routes, extracts again
        and times both corners, and repeats while anything misses.
      - The outline pass (*Outline pass* run record, section *Change
-       stage*). The change on the updated kit is not yet run.
+       stage*), and the *Change on the updated kit* run record. The
+       original kit's second round ran at the top in trial build D and in
+       build C. On the updated kit the partition's rounds ran twice, and
+       the top's first round found nothing that misses.

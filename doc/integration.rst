@@ -16,9 +16,10 @@ These notes also cover what you need to reuse ``hsw_partition`` in another
 top. Unless a figure names another source, it comes from the partition
 built to its views on the 86.886 x 86.400 um outline, and from the top's
 floorplan, placement and clock tree built on those views. The sign-off
-figures recorded so far, in the run record *Rebuild after the freeze*, are
-those of the previous outline, a partition of 84.888 x 84.780 um in a die of
-230.256 x 181.710 um. Where these notes quote them, they say so.
+figures on this outline come from the run records *Outline pass* and
+*Change on the updated kit*. Where these notes quote figures of the
+previous outline, a partition of 84.888 x 84.780 um in a die of 230.256 x
+181.710 um, they say so.
 
 Hand-off views
 ==============
@@ -308,14 +309,15 @@ top's. On this outline it needed none.
      - not yet measured on this outline
      - 595 ps
    * - Skew across the hierarchy
-     - not yet measured on this outline
+     - 81.1 ps at SS (flat timing, trial build D)
      - 100 ps
 
 The specification plans about 300 ps from the clock pin to a partition pin
 and about 250 ps behind it. The partition's registers are clocked 146.6 to
-223.2 ps after its pin at the slow corner (its final stage). On the
-previous outline, the flat timing check measured 390.5 ps of insertion and
-77.9 ps of skew across both levels. The limits hold from the ``core_clk``
+223.2 ps after its pin at the slow corner (its final stage). On this
+outline, the flat timing check measured 397.7 ps of insertion and 81.1 ps
+of skew across both levels at SS in trial build D, and 410.7 ps and 83.6 ps
+on the updated kit. The limits hold from the ``core_clk``
 pin, so the latency of your clock spine up to the pin is yours to balance
 with the traversal unit and the scheduler.
 
@@ -618,19 +620,20 @@ them.
    * - Level
      - From and to
      - Limit
-     - Last measured (previous outline)
+     - Measured on this outline, original kit
    * - ``hsw_top``
      - M9 feed points to the partitions' pins and the spine's cells
      - 2.0%
-     - 1.40% on VDD, 1.73% on VSS
+     - 2.06% on VDD (over the limit, at two memory clock buffers in the
+       north arm), 1.81% on VSS, trial build D
    * - ``hsw_partition``
      - M5 supply pins to its cells
      - 1.0%
-     - 0.53% on VDD, 0.50% on VSS
+     - 0.60% on VDD, 0.50% on VSS, build C
    * - Both
      - M9 feed points to a partition's cells
      - 3.0%
-     - 1.93% on VDD, 2.23% on VSS (sum of the two)
+     - 2.66% on VDD, 2.31% on VSS (sum of the two)
 
 The IR analysis adds to each SRAM instance the power that the
 specification assumes, which each level's sign-off limits hold as
@@ -658,7 +661,7 @@ specification assumes, which each level's sign-off limits hold as
      - 16 mW
 
 At the top, each partition copy counts with the power of its own sign-off
-run, 31.3 mW on the previous outline's workload. The top's grid was sized
+run, 31.4 mW on this outline's workload. The top's grid was sized
 with 40 mW a partition.
 
 Kit update
@@ -702,9 +705,46 @@ as they are, so the placement and pins in these notes hold for the updated
 kit too. The timing views, the partition's clock latency and the IR figures
 will change.
 
-The change on the updated kit has not been run yet, so its views do not
-exist yet. No netlist, parasitics, Liberty view, clock view or GDS of either
-level on the updated kit is available.
+The change ran on both levels in a trial build, recorded in the run record
+*Change on the updated kit*. The frozen netlists held no banned cell, so
+none was swapped. On the partition, the change gave one clock gate the next
+stronger drive, because its registers' clock pins reached 60.2 ps at TT,
+added 37 cells and resized 9 more for slew and for the 20 ps setup reserve,
+and routed 94 nets again. On the top, the change found nothing that misses
+and changed no cell. The table gives the figures that change what you
+plan for.
+
+.. list-table:: Figures that the updated kit moves
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Original kit
+     - Updated kit
+   * - Partition setup and hold at SS and FF
+     - +33.9 ps and +6.7 ps
+     - +24.4 ps and +9.9 ps
+   * - Partition mean clock latency at SS (sign-off)
+     - 172.4 ps
+     - 177.6 ps
+   * - Top setup and hold at SS and FF
+     - +31.4 ps and +6.1 ps
+     - +18.9 ps and +8.6 ps
+   * - Flat setup and hold across both levels
+     - +27.1 ps and +7.4 ps
+     - +14.9 ps and +9.9 ps
+   * - Clock insertion and skew across the hierarchy at SS
+     - 397.7 ps and 81.1 ps
+     - 410.7 ps and 83.6 ps
+   * - Partition and top static IR drop
+     - 0.60% and 2.06%
+     - 0.60% and 2.07%
+
+``make handoff`` writes the views of both kits into
+``build/handoff/frozen`` and ``build/handoff/eco``, as the *Physical-design
+flow* document describes under *Hand-off*. The top misses its 2.0% share of
+the static IR drop on both kits, so neither top is signed off yet, and the
+top's views are not handed off.
 
 Estimates
 =========

@@ -11,3 +11,7 @@ rebuild_top,hsw_top,signoff,43.5,0.0,7.7,0,0,4217,"extracted on the partition's 
 outline_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from a clean clone of 0d01a1e (build A); extracted, SS setup and FF hold; SIGNOFF PASS once the record was renewed from build B, equal by DEF digest at every stage; die 86.886 x 86.400 um, 54.0% at the start of placement; see outline_pass.rst"
 outline_top,hsw_top,5_2_route (stopped),29.7,0.0,4.7,0,10,n/a (not routed),"make signoff from a clean clone of 0d01a1e (build A); SS setup and FF hold at global route; detailed route stopped after about 20 passes with 10 violations, 7 of them M5 spacing between north-edge pins and register-file straps; die 234.252 x 184.950 um; see outline_pass.rst"
 outline_top_pins,hsw_top,5_2_route,33.2,0.0,6.5,0,0,n/a (not extracted),"top rebuilt from its floorplan with south and north M5 pins moved off the straps, on build A's partition; SS setup and FF hold after detailed route with estimated parasitics; 0 violations after 5 passes, 3,045 s; change stage and sign-off not run; see outline_pass.rst"
+clean_c_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from a clean clone of df89551 (build C); final database equal by SHA-256 to build A's; extracted, SS setup and FF hold; SIGNOFF PASS and release bars passed; see eco_pass.rst"
+trial_d_top,hsw_top,signoff,31.4,0.0,6.1,0,n/a (no GDS written),4228,"trial build D on build A's partition, scripts of b51bcbb, second change round and final stage by hand; SIGNOFF FAIL on static IR drop (2.06% on VDD), drc and lvs not run for want of a GDS; flat timing setup +27.1 ps, hold +7.4 ps, insertion 397.7 ps, skew 81.1 ps; see eco_pass.rst"
+eco_partition,hsw_partition_eco,signoff,24.4,0.0,9.9,0,0,3861,"change on the updated kit in trial build D: 0 banned cells, 37 added, 10 resized, 94 nets routed again; SIGNOFF PASS, release bars passed; see eco_pass.rst"
+eco_top,hsw_top_eco,signoff,18.9,0.0,8.6,0,0,4228,"change on the updated kit in trial build D: nothing missed, no cell changed, 3 endpoints below the 20 ps reserve; SIGNOFF FAIL on static IR drop (2.07% on VDD); flat timing setup +14.9 ps, hold +9.9 ps, insertion 410.7 ps, skew 83.6 ps; see eco_pass.rst"
