@@ -264,10 +264,19 @@ worst are the memory clock buffers ``memory_clock_buffer14`` and
 146.34 to 146.88 um. They sit at the west end of rows 542 and 543, a
 segment only 8.7 um long between the register files
 ``u_warp_buffer.g_lane[1].u_ram.g_macro[0]`` and ``g_macro[1]``, just below
-their north edge. On the earlier outline the top's drop was 1.40%. The change on the updated kit adds 0.01
-points. A fix places the memory clock buffers off that segment or straps
-it, and builds the top again from its clock tree stage, which did not fit
-in this pass.
+their north edge. On the earlier outline the top's drop was 1.40%. The
+change on the updated kit adds 0.01 points.
+
+One what-if was run on a scratch copy of the changed top, with sign-off's
+IR check alone. ``memory_clock_buffer15`` was moved to the east end of the
+same segment, with the fill there taken out. The drop rose to 2.42% at
+``memory_clock_buffer17``, which already sits at that end for the next
+register file. Each register file's clock pin has a buffer of its own, of
+the leaf buffers' cell (``BUFx12f``), placed beside the pin, and the
+channel between the register-file columns, 8.7 um wide, feeds too little
+supply for two of them together. A fix gives these buffers a smaller drive
+or a place outside the channel, or straps the channel, and builds the top
+again from its clock tree stage, which did not fit in this pass.
 
 Flat timing
 -----------
