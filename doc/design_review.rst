@@ -301,6 +301,7 @@ faults were kept, and the last column names the run that covers each.
        and times both corners, and repeats while anything misses.
      - The outline pass (*Outline pass* run record, section *Change
        stage*), and the *Change on the updated kit* run record. The
-       original kit's second round ran at the top in trial build D and in
-       build C. On the updated kit the partition's rounds ran twice, and
+       original kit's second round ran at the top in trial build D, by
+       hand, and was still routing in build C when the pass ended. On the
+       updated kit the partition's rounds ran twice, and
        the top's first round found nothing that misses.

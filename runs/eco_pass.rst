@@ -25,6 +25,52 @@ from the same commit's scripts on that partition.
    make signoff-eco-hsw_top
    make check-flat-timing-eco check-level-report-eco
 
+Clean build C
+-------------
+
+Build C is ``make signoff`` from a clean clone of commit ``df89551`` in an
+empty folder, started at the beginning of the pass. It ran the original
+kit's chain of that commit: the partition's sign-off beside the top's
+build, then the top's sign-off and the checks across the levels.
+
+.. list-table:: Build C, stage times on eight threads
+   :header-rows: 1
+
+   * - Stage
+     - Partition (s)
+     - Top (s)
+   * - Synthesis, floorplan, placement, clock tree
+     - 74, 26, 197, 82
+     - 41, 86, 511, 151
+   * - Global route, detailed route
+     - 247, 1,214
+     - 496, 3,486
+   * - Change plan and change stage
+     - 93, 1,407
+     - 132, not finished (its second round still routing at the end of the pass)
+   * - Final stage, views (three), GDS
+     - 100, 107, 6
+     - not reached
+
+The partition's final database has the same SHA-256
+(``396df0d170f207c2``) as build A's, and so do its views, the third equal
+build. Its sign-off passed (29 checks), and ``signoff run --release``
+passed on it too.
+
+The top's first detailed route was killed by the kernel for lack of memory
+at 15 GB, with three other top-level runs on the machine. ``make signoff``
+went on to its next step, which routed the top again. Before the top's
+change stage began, the clone was brought to commit ``b51bcbb`` with the
+two change-stage fixes that trial build D had found (a clock buffer halfway
+to a far register, setup room ahead of macro pins, and free names in a
+second round). Those fixes changed the partition's change-stage scripts,
+so the partition's change stage ran again and gave the same bytes, and the
+top's stages kept their keys. The top's change stage planned 461 edits and
+routed every signal net again with no violation. Its second round was
+still routing when the pass ended, so the top's sign-off, the flat timing
+and the level report of build C did not run, and the wall time of
+``make signoff`` is not known.
+
 The kit update
 --------------
 
