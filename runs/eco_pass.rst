@@ -320,9 +320,12 @@ same segment, with the fill there taken out. The drop rose to 2.42% at
 register file. Each register file's clock pin has a buffer of its own, of
 the leaf buffers' cell (``BUFx12f``), placed beside the pin, and the
 channel between the register-file columns, 8.7 um wide, feeds too little
-supply for two of them together. A fix gives these buffers a smaller drive
-or a place outside the channel, or straps the channel, and builds the top
-again from its clock tree stage, which did not fit in this pass.
+supply for two of them together. A second what-if gave all 26 memory clock
+buffers the ``BUFx4f`` cell in place: the drop on VDD fell to 1.90%, within
+the limit, and VSS stayed at 1.82%. The fix is therefore a smaller memory
+clock buffer in the top's clock tree stage, with the register files'
+clock arrival and pin slew timed again, and the top built again from that
+stage, which did not fit in this pass.
 
 Flat timing
 -----------
