@@ -327,6 +327,15 @@ clock buffer in the top's clock tree stage, with the register files'
 clock arrival and pin slew timed again, and the top built again from that
 stage, which did not fit in this pass.
 
+The top's clock tree stage now gives each register file clock pin a
+``BUFx4f`` of its own in place of the leaves' ``BUFx12f``. Trial build E
+took trial build D's placed top through the clock tree and global route
+with that change: setup +18.2 ps at SS and hold +9.9 ps at FF at global
+route, against +17.8 ps and +5.2 ps in trial build D, no slew or
+capacitance miss and no overflow. Its detailed route, change stage,
+sign-off and IR drop have not run, so every top figure above belongs to
+the earlier ``BUFx12f`` buffers.
+
 Flat timing
 -----------
 

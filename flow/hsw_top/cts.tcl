@@ -98,12 +98,15 @@ proc clock_source_port {driver} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Give each register file clock pin a buffer of its own beside it, of the
-# leaf buffers' cell and fed by the net above the nearest core_clk leaf of
-# registers, so that the register file is clocked with that leaf's
-# registers. Hung on a leaf itself, a register file's pins made the leaf's
-# registers up to 30 ps later than the rest, and on a clock gate's leaf a
-# pin came 60 ps ahead of them.
+# Give each register file clock pin a buffer of its own beside it, fed by
+# the net above the nearest core_clk leaf of registers, so that the
+# register file is clocked with that leaf's registers. Hung on a leaf
+# itself, a register file's pins made the leaf's registers up to 30 ps
+# later than the rest, and on a clock gate's leaf a pin came 60 ps ahead
+# of them. The buffer drives one pin, so it is a BUFx4f. Two buffers of the
+# leaves' BUFx12f in the 8.7 um channel between two register-file columns
+# dropped the supply there by 2.07%, over the top's 2.0% share.
+set memory_clock_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set leaf_drivers [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -133,7 +136,7 @@ foreach iterm $memory_pins {
   }
   set leaf_buffer [$best getInst]
   set feed_net [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer$index]
+  set buffer [odb::dbInst_create $block $memory_clock_master memory_clock_buffer$index]
   set net [odb::dbNet_create $block memory_clock_net$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed_net
@@ -142,7 +145,7 @@ foreach iterm $memory_pins {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   progress [format "%s %s on a %s of its own, fed beside %s %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] \
+    [[$iterm getMTerm] getName] [$memory_clock_master getName] [$leaf_buffer getName] \
     [expr {double($best_distance) / $dbu}]]
   incr index
 }
