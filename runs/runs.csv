@@ -15,3 +15,7 @@ clean_c_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from
 trial_d_top,hsw_top,signoff,31.4,0.0,6.1,0,n/a (no GDS written),4228,"trial build D on build A's partition, scripts of b51bcbb, second change round and final stage by hand; SIGNOFF FAIL on static IR drop (2.06% on VDD), drc and lvs not run for want of a GDS; flat timing setup +27.1 ps, hold +7.4 ps, insertion 397.7 ps, skew 81.1 ps; see eco_pass.rst"
 eco_partition,hsw_partition_eco,signoff,24.4,0.0,9.9,0,0,3861,"change on the updated kit in trial build D: 0 banned cells, 37 added, 10 resized, 94 nets routed again; SIGNOFF PASS, release bars passed; see eco_pass.rst"
 eco_top,hsw_top_eco,signoff,18.9,0.0,8.6,0,0,4228,"change on the updated kit in trial build D: nothing missed, no cell changed, 3 endpoints below the 20 ps reserve; SIGNOFF FAIL on static IR drop (2.07% on VDD); flat timing setup +14.9 ps, hold +9.9 ps, insertion 410.7 ps, skew 83.6 ps; see eco_pass.rst"
+clean_f_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from a clean clone of fa35814 (build F); final database equal by SHA-256 to builds A and C; SIGNOFF PASS and release bars passed; see release_pass.rst"
+release_top,hsw_top,signoff,35.3,0.0,10.5,0,0,4230,"trial build E, equal byte for byte to build F's top; BUFx4f register-file clock buffers; static IR drop 1.89% on VDD; SIGNOFF PASS and release bars passed (30 checks); flat timing setup +31.2 ps, hold +7.4 ps, insertion 400.7 ps, skew 83.4 ps; see release_pass.rst"
+clean_f_partition_eco,hsw_partition_eco,signoff,24.4,0.0,9.9,0,0,3861,"change on the updated kit in build F: 0 banned cells, 37 added, 10 resized, 94 nets routed again; SIGNOFF PASS, release bars passed; see release_pass.rst"
+clean_f_top_eco,hsw_top_eco,signoff,29.0,0.0,8.6,0,0,4230,"change on the updated kit in build F: 0 banned cells, 9 added, 1 resized, every signal net routed again; IR 1.90% on VDD; SIGNOFF PASS, release bars passed (31 checks); flat timing setup +22.9 ps, hold +8.6 ps, insertion 412.8 ps, skew 84.7 ps; make signoff wall time 19201 s; see release_pass.rst"
