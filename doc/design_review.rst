@@ -287,6 +287,9 @@ faults were kept, and the last column names the run that covers each.
        give the same database.
      - The outline pass (*Outline pass* run record, section
        *Repeatability*): two builds of each level compared by DEF digest.
+       The release pass (*Release pass* run record, section
+       *Repeatability*): the top of the clean build and of a trial build
+       equal at every stage from placement to the final database.
    * - E4
      - At the top, the changed nets alone were routed again, which stopped
        on DRT-1231 and then kept 232 violations in the channels. Routing

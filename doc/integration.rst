@@ -16,8 +16,8 @@ These notes also cover what you need to reuse ``hsw_partition`` in another
 top. Unless a figure names another source, it comes from the partition
 built to its views on the 86.886 x 86.400 um outline, and from the top's
 floorplan, placement and clock tree built on those views. The sign-off
-figures on this outline come from the run records *Outline pass* and
-*Change on the updated kit*. Where these notes quote figures of the
+figures on this outline come from the run records *Outline pass*,
+*Change on the updated kit* and *Release pass*. Where these notes quote figures of the
 previous outline, a partition of 84.888 x 84.780 um in a die of 230.256 x
 181.710 um, they say so.
 
@@ -269,6 +269,12 @@ beside each partition's clock pin. The four partition clock pins sit at the
 corners of the centre square, at (86.373, 86.424), (147.861, 86.424),
 (86.373, 98.400) and (147.861, 98.400) um, so they are at equal distance
 from the trunk's end.
+
+Each of the 26 clock pins of the thirteen register files in the spine has
+a ``BUFx4f`` clock buffer of its own beside it. A stronger buffer there, in
+the channels of 8.7 um between register-file columns, drew more current
+than the supply straps over those rows feed, and took the top past its
+share of the static IR drop.
 
 ``reg_clk`` enters on M4 at y = 93.612 um on the west edge, beside the
 register block, and a small tree of its own in the west arm distributes
@@ -624,16 +630,15 @@ them.
    * - ``hsw_top``
      - M9 feed points to the partitions' pins and the spine's cells
      - 2.0%
-     - 2.06% on VDD (over the limit, at two memory clock buffers in the
-       north arm), 1.81% on VSS, trial build D
+     - 1.89% on VDD, 1.81% on VSS, trial build E
    * - ``hsw_partition``
      - M5 supply pins to its cells
      - 1.0%
-     - 0.60% on VDD, 0.50% on VSS, build C
+     - 0.60% on VDD, 0.50% on VSS, build F
    * - Both
      - M9 feed points to a partition's cells
      - 3.0%
-     - 2.66% on VDD, 2.31% on VSS (sum of the two)
+     - 2.49% on VDD, 2.31% on VSS (sum of the two)
 
 The IR analysis adds to each SRAM instance the power that the
 specification assumes, which each level's sign-off limits hold as
@@ -705,14 +710,15 @@ as they are, so the placement and pins in these notes hold for the updated
 kit too. The timing views, the partition's clock latency and the IR figures
 will change.
 
-The change ran on both levels in a trial build, recorded in the run record
-*Change on the updated kit*. The frozen netlists held no banned cell, so
-none was swapped. On the partition, the change gave one clock gate the next
-stronger drive, because its registers' clock pins reached 60.2 ps at TT,
-added 37 cells and resized 9 more for slew and for the 20 ps setup reserve,
-and routed 94 nets again. On the top, the change found nothing that misses
-and changed no cell. The table gives the figures that change what you
-plan for.
+The change ran on both levels in build F, the clean ``make signoff`` run
+recorded in the run record *Release pass*. The frozen netlists held no
+banned cell, so none was swapped. On the partition, the change gave one
+clock gate the next stronger drive, because its registers' clock pins
+reached 60.2 ps at TT, added 37 cells and resized 9 more for slew and for
+the 20 ps setup reserve, and routed 94 nets again. On the top, it added 9
+cells and resized 1 for one slew violation and one endpoint below the
+reserve, and routed every signal net again. The table gives the figures
+that change what you plan for.
 
 .. list-table:: Figures that the updated kit moves
    :header-rows: 1
@@ -728,23 +734,22 @@ plan for.
      - 172.4 ps
      - 177.6 ps
    * - Top setup and hold at SS and FF
-     - +31.4 ps and +6.1 ps
-     - +18.9 ps and +8.6 ps
+     - +35.3 ps and +10.5 ps
+     - +29.0 ps and +8.6 ps
    * - Flat setup and hold across both levels
-     - +27.1 ps and +7.4 ps
-     - +14.9 ps and +9.9 ps
+     - +31.2 ps and +7.4 ps
+     - +22.9 ps and +8.6 ps
    * - Clock insertion and skew across the hierarchy at SS
-     - 397.7 ps and 81.1 ps
-     - 410.7 ps and 83.6 ps
-   * - Partition and top static IR drop
-     - 0.60% and 2.06%
-     - 0.60% and 2.07%
+     - 400.7 ps and 83.4 ps
+     - 412.8 ps and 84.7 ps
+   * - Partition and top static IR drop on VDD
+     - 0.60% and 1.89%
+     - 0.60% and 1.90%
 
 ``make handoff`` writes the views of both kits into
 ``build/handoff/frozen`` and ``build/handoff/eco``, as the *Physical-design
-flow* document describes under *Hand-off*. The top misses its 2.0% share of
-the static IR drop on both kits, so neither top is signed off yet, and the
-top's views are not handed off.
+flow* document describes under *Hand-off*. In build F it wrote
+all four folders, each with a sign-off verdict of PASS in its manifest.
 
 Estimates
 =========
@@ -772,8 +777,8 @@ The figures that rest on these models are therefore estimates.
    * - Clock skew at the macro clock pins
      - The flat check counts the macro clock pins, whose input capacitance
        comes from the typical model.
-   * - Workload power of both levels (31.3 mW a partition and 245.5 mW for
-       the top on the previous outline)
+   * - Workload power of both levels (31.4 mW a partition and 245.8 mW for
+       the top with its partitions, release pass)
      - The macros' internal power comes from the typical model.
    * - Static IR drop of both levels
      - It rests on the workload power above and on the specification's
