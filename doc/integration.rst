@@ -24,31 +24,57 @@ previous outline, a partition of 84.888 x 84.780 um in a die of 230.256 x
 Hand-off views
 ==============
 
-.. list-table::
+``make handoff`` writes one folder for each closure and level. The
+original kit's views are in ``build/handoff/frozen/LEVEL`` and the updated
+kit's in ``build/handoff/eco/LEVEL``, where ``LEVEL`` is ``hsw_top`` or
+``hsw_partition``. In build F each frozen folder holds 12 files and each
+change folder 14, with the manifest beside them.
+
+.. list-table:: Files of each hand-off folder (build F)
    :header-rows: 1
    :widths: 30 35 35
 
    * - View
      - ``hsw_top``
      - ``hsw_partition``
+   * - Database
+     - ``hsw_top.odb``
+     - ``hsw_partition.odb``
    * - Layout
-     - ``6_final.gds``, ``6_final.def``
-     - ``6_final.gds``, ``6_final.def``
-   * - Netlist and parasitics
-     - ``6_final.v``, ``6_final.spef``
-     - ``6_final.v``, ``6_final.spef``
+     - ``hsw_top.gds``
+     - ``hsw_partition.gds``
+   * - Netlist, without fill and tap cells
+     - ``hsw_top.v``
+     - ``hsw_partition.v``
    * - Abstract
-     - ``hsw_top.lef`` (``make views-hsw_top``, not built yet)
+     - ``hsw_top.lef``
      - ``hsw_partition.lef``
-   * - Timing
-     - ``hsw_top_slow.lib``, ``_typical``, ``_fast`` (not built yet)
-     - ``hsw_partition_slow.lib``, ``_typical``, ``_fast``
-   * - Clock latency of the registers
-     -
-     - ``hsw_partition_clock.txt``
-   * - Constraints
-     - ``constraints/hsw_top.sdc``
-     - ``constraints/hsw_partition.sdc``
+   * - Timing at SS, TT and FF
+     - ``hsw_top_SS.lib``, ``hsw_top_TT.lib``, ``hsw_top_FF.lib``
+     - ``hsw_partition_SS.lib``, ``hsw_partition_TT.lib``,
+       ``hsw_partition_FF.lib``
+   * - Parasitics at SS, TT and FF
+     - ``hsw_top_SS.spef``, ``hsw_top_TT.spef``, ``hsw_top_FF.spef``
+     - ``hsw_partition_SS.spef``, ``hsw_partition_TT.spef``,
+       ``hsw_partition_FF.spef``
+   * - Constraints of each mode
+     - ``hsw_top_func.sdc``, ``hsw_top_shift.sdc``
+     - ``hsw_partition_func.sdc``, ``hsw_partition_shift.sdc``
+   * - Kit update, change folders only
+     - ``banned_cells.txt``, ``kit_update_files.tsv``
+     - ``banned_cells.txt``, ``kit_update_files.tsv``
+   * - Sizes, digests, sources and sign-off verdict
+     - ``manifest.tsv``
+     - ``manifest.tsv``
+
+The database and layout are the ones that sign-off judged, the netlist
+and parasitics are sign-off's own, and each manifest gives the verdict
+PASS. The three parasitics files of a folder are one extraction, because
+the kit's extraction rules give one set for every corner. The constraints are written in ps and fF and begin with
+``set_units``, so you can read them beside the kit's Liberty. The
+partition's clock view, ``hsw_partition_clock.txt``, is not part of the
+hand-off. You find it in the partition's views folder of the build, and
+its value is given under *Clocks*.
 
 The views stage writes each Liberty view in a session with its corner alone,
 from a copy of the constraints without ``set_driving_cell`` and with
@@ -210,7 +236,7 @@ between the two western partitions, and are placed in any order on both
 layers next to the logic that they serve. A few positions that you may want
 for the clock and test wiring are ``reg_clk`` at y = 93.612 um,
 ``core_rst_n`` at 96.012 um, ``reg_rst_n`` at 89.964 um, ``scan_en`` at
-96.300 um and ``test_mode`` at 90.732 um, all on M4. The DEF of the final
+96.300 um and ``test_mode`` at 90.732 um, all on M4. The hand-off
 database gives every pin.
 
 The pin placer does not see the power grid, which is built after it, so the
@@ -707,8 +733,10 @@ Resistance, vias, M8 and M9, the cell layouts and the macro views stay as
 they are. Both levels are then closed again by a change on their frozen
 databases. The outlines, pins, macro placement and supply feed points stay
 as they are, so the placement and pins in these notes hold for the updated
-kit too. The timing views, the partition's clock latency and the IR figures
-will change.
+kit too. Each change's sign-off holds its outline, pins, clock tree and
+placement to the frozen database, so no cell of the frozen database, the
+macros among them, may move or be removed. The timing views, the
+partition's clock latency and the IR figures will change.
 
 The change ran on both levels in build F, the clean ``make signoff`` run
 recorded in the run record *Release pass*. The frozen netlists held no

@@ -2,10 +2,11 @@ Release pass
 ============
 
 This record covers the pass that signed off the top on both kits and made
-release 1.0. The top was built again from its clock tree stage with a
-``BUFx4f`` clock buffer at each register file, which brought its static IR
-drop within the limit. A clean ``make signoff`` of both closures ran beside
-it. Every stage ran on eight threads, the detailed router at the same count.
+release 1.0, which is commit ``7039594``. The top was built again from its
+clock tree stage with a ``BUFx4f`` clock buffer at each register file,
+which brought its static IR drop within the limit. A clean ``make signoff``
+of both closures ran beside it. Every stage ran on eight threads, the
+detailed router at the same count.
 
 What was run
 ------------
@@ -50,8 +51,9 @@ Build F's partition equals build C's at every stage. Its final database
 has the same SHA-256 (``396df0d170f207c2``), the fourth equal build.
 
 Trial build E took its placed top from trial build D, and build F placed
-its own top from an empty folder. Their databases were written to DEF and
-compared by SHA-256.
+its own top from an empty folder. Each stage's database was written to DEF
+by OpenROAD's ``write_def``, and a DEF digest here is the first 16 hex
+digits of that file's SHA-256, as ``sha256sum`` prints it.
 
 .. list-table:: Top, trial build E and build F
    :header-rows: 1
@@ -79,10 +81,85 @@ compared by SHA-256.
      - ``295a45049ba3bf0c``
 
 The final databases themselves have the same SHA-256
-(``6070b5ff90646276``), and so do the final netlists. The top's routed
-databases were compared for the first time here, and they are equal. The
-flip of one cell's orientation between builds A and B did not come back in
-trial build D or build F, and its cause is still not known.
+(``6070b5ff90646276``), and so do the final netlists
+(``3ecd0314150c7efa``). The top's routed databases were compared for the
+first time here, and they are equal. The flip of one cell's orientation
+between builds A and B did not come back in trial build D or build F, and
+its cause is still not known.
+
+A clean ``make signoff`` of commit ``7039594`` was also run outside the
+project, from a checkout at another path, on an idle machine at eight
+threads. It is not one of the project's runs, and this record holds only
+the figures that it gave. It passed every level and check of both
+closures with the figures of this record, in 16,642 s (4 h 37 min). Its
+partition's final database had build F's SHA-256
+(``396df0d170f207c2``). Its top's DEF digests at ``3_place`` and
+``6_final`` were build F's (``3fa6a9166253b2b1`` and
+``295a45049ba3bf0c``), and so was the DEF digest of the top's change on
+the updated kit, ``hsw_top_eco/6_final.odb`` (``3b947e429622ff90``). Two
+clean builds thus give that database's content. The top's final database
+file had another SHA-256, ``817f558bb58b99b5`` against
+``6070b5ff90646276``.
+
+To find where that difference arises, the top's final stage was run again
+alone. Its inputs were build F's change-stage database ``5_3_eco.odb``
+and the partition's views, copied into a second checkout of ``7039594`` at
+another path, and it ran with the command of the stage's log on eight
+threads.
+
+.. list-table:: The top's final stage again, on build F's change-stage database
+   :header-rows: 1
+
+   * - Run
+     - Build folder
+     - Database SHA-256
+     - DEF digest
+     - Netlist digest
+   * - Build F, ``make signoff``
+     - ``build``, in build F's checkout
+     - ``6070b5ff90646276``
+     - ``295a45049ba3bf0c``
+     - ``3ecd0314150c7efa``
+   * - Second checkout, first run
+     - ``build``, a link to a folder at another path
+     - ``6070b5ff90646276``
+     - ``295a45049ba3bf0c``
+     - ``3ecd0314150c7efa``
+   * - Second checkout, second run
+     - the same folder
+     - ``6070b5ff90646276``
+     - ``295a45049ba3bf0c``
+     - ``3ecd0314150c7efa``
+   * - Second checkout, third run
+     - an absolute path, as ``make BUILD=PATH`` names it
+     - ``6070b5ff90646276``
+     - ``295a45049ba3bf0c``
+     - ``3ecd0314150c7efa``
+   * - Outside run
+     - its own
+     - ``817f558bb58b99b5``
+     - ``295a45049ba3bf0c``
+     - not given
+
+Every run wrote build F's database byte for byte, so the final stage
+writes the same file from the same input, whatever the checkout's path and
+whether the build folder is named by a relative or an absolute path. The
+file names none of its inputs by path, and it holds no date. The path and
+the run itself are thus ruled out, and the outside run's difference most
+likely came with the stage's input database or with the tools. The
+outside database was not at hand, so the bytes that differ were not
+located.
+
+The database holds more than its DEF. Build F's final top database also
+carries 350,561 global route guides, 103,574 preferred access points on
+cell pins and 4,328 on block pins, the grid generator's via markers, the
+detailed router's marker lists (two metal spacing markers of an
+intermediate pass, none at its end) and ten block properties. None of
+these is written to the DEF, from which the GDS is streamed, so two builds
+with equal layouts can still differ in them. Repeatability of the top
+across builds is therefore stated by its DEF digests. On this machine the
+database files of trial build E, build F and the stage's three runs above
+are equal as well.
 
 Build F
 -------
@@ -118,6 +195,23 @@ level reports, abstract, scan and floorplan checks passed on both kits.
 Build F ran beside trial build E and the release runs, so its stages
 shared the machine's 15 cores with a second eight-thread run for most of
 the pass.
+
+The clean run of ``7039594`` outside the project, described under
+*Repeatability*, took 16,642 s on an idle machine. It is not the
+project's run, and only its wall time is known here.
+
+.. list-table:: Wall time of ``make signoff``, both closures, eight threads
+   :header-rows: 1
+
+   * - Run
+     - Machine
+     - Wall time
+   * - Build F, clean clone of ``fa35814``
+     - shared with trial build E and the release runs
+     - 19,201 s (5 h 20 min)
+   * - Outside the project, clean checkout of ``7039594``
+     - idle
+     - 16,642 s (4 h 37 min)
 
 Memory clock buffers and static IR drop
 ---------------------------------------
@@ -180,7 +274,8 @@ The top, original kit
 
 The record check passed against the rows of ``runs/signoff.csv`` that trial
 build D wrote: every figure lies within its 2% (setup slack +35.3 ps
-against +31.4 ps, within 20 ps). The rows were not written again.
+against +31.4 ps, within 20 ps). After the release the rows of both tops
+were written again from build F (see *Sign-off rows renewed on build F*).
 
 The flow's own final report of the top is clean. Setup is +34.8 ps at the
 slow corner and +210.7 ps at the fast one, and hold +27.2 ps and +10.5 ps,
@@ -324,6 +419,10 @@ Sign-off's own lines
    SIGNOFF PASS hsw_top_eco: 31 passed; not applicable: antenna, rebuilt, faults    (build F, make signoff)
    signoff: wall time 19201 s
    signoff: every level and check of both closures passed    (build F, make signoff)
+   PASS  frozen       8 of 8 items passed, 42 s    (hsw_partition_eco --only frozen, placement kept, build F)
+   PASS  frozen       7 of 7 items passed, 54 s    (hsw_top_eco --only frozen, placement kept, build F)
+   SIGNOFF PASS hsw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record    (--record, build F)
+   SIGNOFF PASS hsw_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record    (--record, build F)
 
 .. image:: release_top_cells.png
    :width: 600
@@ -341,6 +440,85 @@ Hand-off
 kit's banned list and file list, 260.9 MB and 391.1 MB). Each manifest
 gives a sign-off verdict of PASS.
 
+Sign-off rows renewed on build F
+--------------------------------
+
+The top's rows in ``runs/signoff.csv`` were still trial build D's, whose
+register-file clock buffers were ``BUFx12f``, and the top change's rows
+were trial build D's as well. After the release both were written again
+from build F's databases, one run after the other:
+
+.. code-block:: sh
+
+   signoff run signoff/hsw_top.toml --record -j 8
+   signoff run signoff/hsw_top_eco.toml --record -j 8
+
+Before them, the change's sign-off configurations of both levels were
+given ``placement`` in the frozen check's keep list. The change on the
+updated kit moved and removed no cell at either level, so the check now
+holds every cell of the frozen database in its place, and with them the
+macros. The frozen check alone passed on both levels of build F:
+
+.. code-block:: sh
+
+   signoff run signoff/hsw_partition_eco.toml --only frozen -j 4 --out OUT
+   signoff run signoff/hsw_top_eco.toml --only frozen -j 4 --out OUT
+
+Both reported 0 changes for ``placement`` and the figures of the change
+(partition 37 cells added, 10 resized, 0 moved, 0 removed, 94 nets routed
+again, top 9, 1, 0, 0 and 18,741). The frozen check's figures are not
+among the recorded ones, so the partition change's rows stay as they were
+and its full sign-off was not run again.
+
+Both record runs gave SIGNOFF PASS. A run with ``--record`` writes the
+rows in place of comparing them, so it counts one check fewer (29 and 30
+passed, with ``record`` not applicable). The other levels' rows did not
+change.
+
+.. list-table:: The tops' rows in ``runs/signoff.csv``
+   :header-rows: 1
+
+   * - Row
+     - Top, trial build D
+     - Top, build F
+     - Change, trial build D
+     - Change, build F
+   * - ``setup_slack_ns``
+     - 0.031378
+     - 0.035287
+     - 0.018897
+     - 0.028972
+   * - ``hold_slack_ns``
+     - 0.006133
+     - 0.010544
+     - 0.0086
+     - 0.008584
+   * - ``power_mw``
+     - 245.844
+     - 245.806
+     - 246.477
+     - 246.441
+   * - ``cell_area_um2``
+     - 4228.2
+     - 4229.67
+     - 4228.2
+     - 4230.37
+   * - ``wire_length_um``
+     - 333328
+     - 333432
+     - 333328
+     - 333460
+
+The renewed runs give this record's figures. The top's setup is +35.3 ps
+at SS and +210.8 ps at FF in the functional mode, and its hold +27.6 ps
+and +10.5 ps, with 1.89% on VDD. The change's setup is +29.0 ps and
++203.0 ps, and its hold +27.6 ps and +8.6 ps, with 1.90% on VDD and
+1.82% on VSS.
+
+The runs wrote build F's sign-off folders of both tops again. Their
+netlists are the same bytes as before, and their parasitics differ from
+the hand-off's copies in the date line of the SPEF header alone.
+
 What failed or was not checked
 ------------------------------
 
@@ -351,10 +529,15 @@ What failed or was not checked
 * Trial build E's change on the updated kit was stopped by the kernel for
   lack of memory, as above. Two top routes and three sign-off runs at once
   need more than the machine's 47 GB.
-* The top's rows in ``runs/signoff.csv`` are still trial build D's. The
-  record check passed on them, and they were not written again.
+* The top's rows in ``runs/signoff.csv`` stayed trial build D's through
+  the release runs, on which the record check passed. They were renewed
+  from build F afterwards.
 * The cause of the one-cell orientation flip between builds A and B was not
   found.
+* The bytes in which the top's final database of the clean run outside
+  the project differs from build F's were not located, since that file was
+  not at hand. Its DEF digest equals build F's, and the final stage repeats
+  build F's file from build F's input at another path.
 * Release runs of the partitions judged build F, of the frozen top trial
   build E, and of the changed top build F. Trial build E's frozen top and
   build F's are equal byte for byte, and build F's own sign-off of its

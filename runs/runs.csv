@@ -19,3 +19,4 @@ clean_f_partition,hsw_partition,signoff,33.9,0.0,6.7,0,0,3857,"make signoff from
 release_top,hsw_top,signoff,35.3,0.0,10.5,0,0,4230,"trial build E, equal byte for byte to build F's top; BUFx4f register-file clock buffers; static IR drop 1.89% on VDD; SIGNOFF PASS and release bars passed (30 checks); flat timing setup +31.2 ps, hold +7.4 ps, insertion 400.7 ps, skew 83.4 ps; see release_pass.rst"
 clean_f_partition_eco,hsw_partition_eco,signoff,24.4,0.0,9.9,0,0,3861,"change on the updated kit in build F: 0 banned cells, 37 added, 10 resized, 94 nets routed again; SIGNOFF PASS, release bars passed; see release_pass.rst"
 clean_f_top_eco,hsw_top_eco,signoff,29.0,0.0,8.6,0,0,4230,"change on the updated kit in build F: 0 banned cells, 9 added, 1 resized, every signal net routed again; IR 1.90% on VDD; SIGNOFF PASS, release bars passed (31 checks); flat timing setup +22.9 ps, hold +8.6 ps, insertion 412.8 ps, skew 84.7 ps; make signoff wall time 19201 s; see release_pass.rst"
+clean_f_top,hsw_top,signoff,35.3,0.0,10.5,0,0,4230,"make signoff from a clean clone of fa35814 (build F), equal byte for byte to trial build E's top; signed off again after the release with --record, which renewed the top's rows of signoff.csv (SIGNOFF PASS, 29 checks with the record written); the change's rows were renewed the same way from the database of clean_f_top_eco (SIGNOFF PASS, 30 checks); static IR drop 1.89% on VDD; see release_pass.rst"

@@ -38,34 +38,34 @@ hsw_top,bench_warp_interval_cycles,16
 hsw_top,bench_winner_loop_cycles,11
 hsw_top,bench_workload_window_end_ns,9047
 hsw_top,bench_workload_window_start_ns,5205
-hsw_top,cell_area_um2,4228.2
+hsw_top,cell_area_um2,4229.67
 hsw_top,core_area_um2,43324.9
 hsw_top,die_area_um2,43324.9
 hsw_top,excepted_endpoints,384
 hsw_top,exceptions,10
-hsw_top,hold_slack_ns,0.006133
+hsw_top,hold_slack_ns,0.010544
 hsw_top,max_delays_ns,1
 hsw_top,period_ns,1
-hsw_top,power_mw,245.844
-hsw_top,setup_slack_ns,0.031378
+hsw_top,power_mw,245.806
+hsw_top,setup_slack_ns,0.035287
 hsw_top,synth_cells,25086
 hsw_top,timed_endpoints,26667
-hsw_top,wire_length_um,333328
+hsw_top,wire_length_um,333432
 hsw_top_eco,bench_intake_hits_per_cycle,2
 hsw_top_eco,bench_warp_interval_cycles,16
 hsw_top_eco,bench_winner_loop_cycles,11
 hsw_top_eco,bench_workload_window_end_ns,9047
 hsw_top_eco,bench_workload_window_start_ns,5205
-hsw_top_eco,cell_area_um2,4228.2
+hsw_top_eco,cell_area_um2,4230.37
 hsw_top_eco,core_area_um2,43324.9
 hsw_top_eco,die_area_um2,43324.9
 hsw_top_eco,excepted_endpoints,384
 hsw_top_eco,exceptions,10
-hsw_top_eco,hold_slack_ns,0.0086
+hsw_top_eco,hold_slack_ns,0.008584
 hsw_top_eco,max_delays_ns,1
 hsw_top_eco,period_ns,1
-hsw_top_eco,power_mw,246.477
-hsw_top_eco,setup_slack_ns,0.018897
+hsw_top_eco,power_mw,246.441
+hsw_top_eco,setup_slack_ns,0.028972
 hsw_top_eco,synth_cells,25086
 hsw_top_eco,timed_endpoints,26667
-hsw_top_eco,wire_length_um,333328
+hsw_top_eco,wire_length_um,333460

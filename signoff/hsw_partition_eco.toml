@@ -13,10 +13,12 @@ synth = "$build/hsw_partition/1_synth.v"
 odb = "$build/hsw_partition_eco/6_final.odb"
 gds = "$build/hsw_partition_eco/6_final.gds"
 
-# The frozen database, whose outline, pins, logic and clock tree stay
+# The frozen database, whose outline, pins, logic, clock tree and placement
+# stay. The change moves and removes no cell, so keeping the placement also
+# holds every macro where the frozen floorplan put it, by check.
 [frozen]
 start = "$build/hsw_partition/6_final.odb"
-keep = ["ports", "outline", "pins", "pin_order", "logic", "clock_tree"]
+keep = ["ports", "outline", "pins", "pin_order", "logic", "clock_tree", "placement"]
 except = ["u_read_scheduler1.u_record_gate.u_cell_copy5"]
 reason = "This clock gate takes the next stronger drive in place, because with the raised capacitance the clock pins of its registers reach 60.2 ps at TT, over the limit of 60 ps."
 

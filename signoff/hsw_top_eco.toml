@@ -17,10 +17,12 @@ synth = "$build/hsw_top/1_synth.v"
 odb = "$build/hsw_top_eco/6_final.odb"
 gds = "$build/hsw_top_eco/6_final.gds"
 
-# The frozen database, whose outline, pins, logic and clock tree stay
+# The frozen database, whose outline, pins, logic, clock tree and placement
+# stay. The change moves and removes no cell, so keeping the placement also
+# holds every macro where the frozen floorplan put it, by check.
 [frozen]
 start = "$build/hsw_top/6_final.odb"
-keep = ["ports", "outline", "pins", "pin_order", "logic", "clock_tree"]
+keep = ["ports", "outline", "pins", "pin_order", "logic", "clock_tree", "placement"]
 
 # Corners of the updated kit, every flavour: Liberty with the banned cells
 # marked dont_use, and extraction rules with 10% more capacitance on M1 to M7
