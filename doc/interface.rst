@@ -6,6 +6,11 @@ This document specifies what you see at the ports of ``hsw_top`` and of the
 hardened partition ``hsw_partition``. You can verify the block from it. The
 design behind the ports is described in the *Sunlight-HSW specification*.
 
+The document covers release 1.0 and release 1.1 of the top. They have the
+same ports and the same behaviour everywhere except in the register map.
+Release 1.1 adds the counter WARP_STALL_CYCLES at 0x002C and reads a new
+value in ID, so that software can tell the two apart.
+
 ``hsw_top`` has three functional interfaces. Hits enter on the intake on the
 south edge, warps leave on the warp port on the north edge, and you configure
 the block and read its counters on the register port on the west edge. The
@@ -295,14 +300,21 @@ new access, so drop ``reg_req`` in that cycle unless you start another access.
 
    * - Access
      - ``reg_ack``
-   * - Read or write of ID, THRESHOLD, TIMEOUT or CONFIG_STATUS, any write to
-       a read-only register, and any access to an unmapped address
+   * - Read or write of ID, THRESHOLD, TIMEOUT or CONFIG_STATUS, and any
+       access to an unmapped address
      - 1 or 2 ``reg_clk`` cycles after the first edge that samples
        ``reg_req`` high
-   * - Read of a core register (0x0010 to 0x0028)
+   * - Read or write of a core register, 0x0010 to 0x0028 in release 1.0
+       and 0x0010 to 0x002C in release 1.1
      - About 4 to 6 ``reg_clk`` cycles after that edge while the core is
        active, depending on the phase between the clocks. Held while the
        register domain sees the core in reset, as described under resets.
+
+Every core register is read-only, but a write to one still goes through the
+core domain. It waits for the core exactly as a read does, and it is then
+acknowledged and ignored. A write to ID or CONFIG_STATUS, the read-only
+registers of the register domain, is acknowledged at once. In release 1.0,
+0x002C is an unmapped address and answers in 1 or 2 cycles.
 
 Register map
 ------------
@@ -310,6 +322,9 @@ Register map
 Addresses are byte addresses. An unmapped address is acknowledged, reads 0 and
 ignores writes. A write to a read-only register is acknowledged and ignored.
 Bits that a register does not define read 0 and ignore writes.
+
+The table gives the map of release 1.1. Release 1.0 differs in two rows. Its
+ID reads 0x48535701, and 0x002C is unmapped in it, so it reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +339,9 @@ Bits that a register does not define read 0 and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 0x48535701
+     - 0x48535702
      - reg
-     - Identification
+     - Identification. Release 1.0 reads 0x48535701.
    * - 0x0004
      - THRESHOLD
      - RW, bits 5:0
@@ -388,6 +403,13 @@ Bits that a register does not define read 0 and ignore writes.
      - 0
      - core
      - Window state, fields below
+   * - 0x002C
+     - WARP_STALL_CYCLES
+     - RO
+     - 0
+     - core
+     - Core cycles with ``warp_out_valid`` high and ``warp_out_ready`` low.
+       Release 1.1 only, unmapped in release 1.0.
 
 The reset value of a register is set by the reset of its domain. The core
 counters are 32 bits wide, wrap round, and are cleared only by a core reset.
@@ -418,6 +440,27 @@ once the register domain has copied it, which takes a few ``reg_clk`` cycles.
 Until then the core launches under its previous copy. When CONFIG_STATUS
 bit 0 reads 0 after your write, every later launch uses the values that you
 wrote.
+
+Warp port stall counter
+-----------------------
+
+In release 1.1, WARP_STALL_CYCLES shows how long finished warps wait for the
+shader scheduler. It counts every rising edge of ``core_clk`` at which
+``warp_out_valid`` is high and ``warp_out_ready`` is low, which is every cycle
+in which a row is offered and not taken. Cycles in which ``warp_out_valid`` is
+low are not counted, whatever ``warp_out_ready`` does. A row that waits for n
+cycles adds exactly n.
+
+The block registers the stall before it counts it, so the counter moves one
+cycle after the edge that it counts. A read whose snapshot is taken in that
+cycle does not yet include the last stalled edge. Once the port has been idle
+or has taken a row, a read returns every stalled edge.
+
+Like the other core counters, WARP_STALL_CYCLES is 32 bits wide, wraps round
+to 0 after 0xFFFFFFFF, and is cleared only by a core reset. A register reset
+does not change it. You read it through the same snapshot as the other core
+registers, so an access to 0x002C behaves as one to STALL_CYCLES (0x0024) in
+every case of this document, resets included.
 
 Partition ports
 ===============
@@ -691,18 +734,20 @@ order, and a testbench must accept both.
    * - A core reset during a register access
      - An access to ID, THRESHOLD, TIMEOUT or CONFIG_STATUS completes
        normally, and a written THRESHOLD or TIMEOUT reaches the core after
-       the reset. A counter read is restarted once the register domain sees
-       the core active again, and it returns a snapshot taken after the
-       reset. A read that had already taken its snapshot before the register
-       domain saw the reset can still complete with that snapshot, up to
-       about three ``reg_clk`` cycles after the core reset took effect.
+       the reset. An access to a core register (0x0010 to 0x002C), a read
+       or a write, is restarted once the register domain sees the core
+       active again. A read then returns a snapshot taken after the reset,
+       and a write is acknowledged and ignored. An access that had already
+       taken its snapshot before the register domain saw the reset can
+       still complete with that snapshot, up to about three ``reg_clk``
+       cycles after the core reset took effect.
    * - A core reset during a configuration copy
      - The core clears its copy-valid bit and asks for the values again. The
        copy completes after the reset.
    * - A register reset during intake and warp traffic
      - Traffic goes on under the core's old copy of THRESHOLD and TIMEOUT
        until the reset values arrive.
-   * - A register reset during a counter read
+   * - A register reset during an access to a core register
      - The access ends without an acknowledge. If ``reg_req`` is still high
        after the reset, the block starts it again as a new access.
 
@@ -743,8 +788,8 @@ are low. They are low no later than the fifth ``core_clk`` edge after
 ``core_rst_n`` falls. Every pair accepted up to then is discarded with the
 other hits in the block, and a warp that was partly sent is never finished,
 so you should drop it. While the register domain sees the core in reset, no
-read of a core register is acknowledged, and the other registers answer as
-usual.
+access to a core register (0x0010 to 0x002C), read or write, is acknowledged.
+The other registers and the unmapped addresses answer as usual.
 
 While the register domain is in reset, ``reg_ack`` stays low. Intake and warp
 traffic are not affected.
@@ -758,9 +803,9 @@ transfer when ``hit_in_ready`` is high. The core asks for its configuration at
 once, and ``warp_out_valid`` stays low until the copy has arrived, a warp has
 been launched and all its records are in the warp buffer. WINDOW_STATUS bit 13
 reads 1 once the copy has arrived. The counters read 0 until new traffic moves
-them. A counter read that you start in the first cycle after the release is
-acknowledged once the register domain sees the core active, which is a few
-``reg_clk`` cycles later.
+them. An access to a core register that you start in the first cycle after
+the release, a write included, is acknowledged once the register domain sees
+the core active, which is a few ``reg_clk`` cycles later.
 
 After ``reg_rst_n`` rises, an access that you start in the first cycle is held
 until the register domain's synchronizer releases, four ``reg_clk`` edges

@@ -96,6 +96,52 @@ other flop has a synchronous reset or none. Datapath flops have no reset.
 The kit's models of the two register-file macros have the wrong ports, so the
 testbench uses models written from the LEF pins of all three macros.
 
+Releases
+========
+
+Release 1.0 is the block as it was closed on the original kit and closed
+again by ECO after the kit update. Release 1.1 is a functional change of the
+top on the updated kit, the closure in production. It adds the warp port stall
+counter WARP_STALL_CYCLES, which the shader scheduler's performance model
+needs, and a new ID value. No port or pin is added, and the partition does not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ID
+     - 0x48535701
+     - 0x48535702
+   * - Address 0x002C
+     - Unmapped, reads 0
+     - WARP_STALL_CYCLES, a core counter
+   * - Core registers
+     - 0x0010 to 0x0028
+     - 0x0010 to 0x002C
+   * - Closure
+     - Original kit, then ECO on the updated kit
+     - Functional ECO of the top on the updated kit
+   * - Sources
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``,
+       ``checks/fourstate/`` and ``design.json``
+     - Those of release 1.0 with the patches in ``eco/warp_stall/``
+   * - Sign-off configuration of the top
+     - ``signoff/hsw_top.toml`` and ``signoff/hsw_top_eco.toml``
+     - ``signoff/hsw_top_warp_stall.toml``
+
+The sources of release 1.0 stay as they are, so that make still rebuilds both
+of its closures. Every file that release 1.1 changes has its patch in
+``eco/warp_stall/``: the RTL, the testbench, the reference model, the
+register test cases, the four-state bench and the design description.
+``make warp-stall-source`` applies the patches to a copy of release 1.0's
+sources under the build folder, and the patched top is synthesized from that
+copy. The rest of this document describes release 1.1 wherever the two
+differ.
+
 Data flow
 =========
 
@@ -563,9 +609,10 @@ Register block and clock crossings
 
 The register block runs on ``reg_clk`` in the west arm. It holds ID, THRESHOLD,
 TIMEOUT and CONFIG_STATUS and answers them itself, without waiting for the
-core. The counters and WINDOW_STATUS belong to the core domain, and a read of
-one of them goes through a snapshot. Two independent four-phase channels cross
-between the domains, one for the configuration and one for counter reads.
+core. The counters and WINDOW_STATUS belong to the core domain, and every
+access to one of them, a write included, goes through a snapshot. Two
+independent four-phase channels cross between the domains, one for the
+configuration and one for counter reads.
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +680,26 @@ a single snapshot, taken while the core was out of reset. The snapshot register
 has no reset, so a core reset never changes it while the register side may
 sample it. The core-active flag is a core register that is 1 while the core's
 synchronized reset is inactive.
+
+A write to a core address takes the same path as a read, because every
+address from HIT_COUNT to the last core register is decoded as one range.
+It therefore waits for the core in the same way, and its acknowledge
+carries 0 instead of the snapshot. The counters are read-only, so the write
+changes nothing.
+
+Warp port stall counter
+-----------------------
+
+WARP_STALL_CYCLES (release 1.1) counts the cycles in which the warp output
+offers a row and the scheduler refuses it. The event, ``warp_out_valid`` high
+and ``warp_out_ready`` low, is first registered in a flop of its own inside
+the core counters, and the registered event drives a 32-bit counter of the
+same kind as the others, with two 16-bit halves and a carry flag. The event
+stage keeps the input delay of ``warp_out_ready``, half the cycle, off the
+counter's increment, and in exchange the count lags the port by one cycle.
+Only the core reset clears the event flop and the counter. The counter is
+the eighth core register of the snapshot multiplexer, so it is read as every
+other counter is.
 
 Resets
 ======
