@@ -186,28 +186,47 @@ views-%: final-%
 	$(call run_stage,$*,6_views_fast,$(call views_inputs,$*),$(BUILD)/$*/views/$*_fast.lib,\
 	  VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
-# Sign-off of both closures. The frozen partition's sign-off and its change
-# on the updated kit run beside the frozen top's build, which needs only the
-# partition's views and layout. The frozen top's sign-off runs beside the
-# top's change. The checks across the levels follow. Every step runs even
-# after a failure, and the target fails at the end if any did.
-.PHONY: signoff signoff-hsw_partition signoff-hsw_top
+# Sign-off of both closures and of release 1.1. The frozen partition's
+# sign-off and its change on the updated kit run beside the frozen top's
+# build, which needs only the partition's views and layout. The frozen
+# top's sign-off runs beside the top's change, and release 1.1's change
+# starts as soon as that change ends. Its sign-off then runs beside the
+# checks that remain. Every step runs even after a failure, and the target
+# fails at the end if any did.
+SIGNOFF_REMAINING := check-flat-timing check-level-report check-abstract signoff-eco-hsw_top check-flat-timing-eco \
+  check-level-report-eco
+
+.PHONY: signoff signoff-hsw_partition signoff-hsw_top signoff-remaining signoff-release-1.1
 signoff:
 	@failed=""; \
 	start=$$(date +%s); \
 	echo "signoff: the partition's sign-off and change beside the top's build"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_partition signoff-eco-hsw_partition gds-hsw_top \
 	  || failed="$$failed signoff-hsw_partition-or-signoff-eco-hsw_partition-or-gds-hsw_top"; \
-	echo "signoff: the top's sign-off beside its change"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_top top-eco || failed="$$failed signoff-hsw_top-or-top-eco"; \
-	for step in check-flat-timing check-level-report check-abstract signoff-eco-hsw_top check-flat-timing-eco \
-	  check-level-report-eco; do \
+	echo "signoff: the top's sign-off beside its change, then release 1.1's change"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-hsw_top top-eco warp-stall \
+	  || failed="$$failed signoff-hsw_top-or-top-eco-or-warp-stall"; \
+	echo "signoff: release 1.1's sign-off beside the remaining checks"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-release-1.1 signoff-remaining \
+	  || failed="$$failed signoff-release-1.1-or-signoff-remaining"; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check of both closures and of release 1.1 passed"
+
+# Checks across the levels and the top change's sign-off, one after the other
+signoff-remaining:
+	@failed=""; \
+	for step in $(SIGNOFF_REMAINING); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check of both closures passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Release 1.1's sign-off, then its flat timing and level report
+signoff-release-1.1:
+	$(MAKE) --no-print-directory signoff-warp-stall
+	$(MAKE) --no-print-directory check-flat-timing-warp-stall
+	$(MAKE) --no-print-directory check-level-report-warp-stall
 
 signoff-hsw_partition: gds-hsw_partition views-hsw_partition check-floorplan-hsw_partition
 	$(MAKE) check-scan-partition SCAN_PARTITION_NETLIST=$(BUILD)/hsw_partition/6_final.v
@@ -232,13 +251,14 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # Continuous integration: sources, bench and mutants of both levels, the
-# partition through placement, and the constraints of both levels
-.PHONY: ci ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top
+# partition through placement, the constraints of both levels, and the
+# patched sources and bench of release 1.1
+.PHONY: ci ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall
 CI_JOBS ?= 4
 
 ci:
-	$(MAKE) -j 4 --output-sync=line ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=line ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall
+	@echo "ci: 5 passed, 0 failed"
 
 ci-bench-hsw_partition:
 	$(SIGNOFF) run signoff/hsw_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_partition.ci
@@ -251,6 +271,10 @@ ci-flow:
 
 ci-top:
 	$(MAKE) early-hsw_top-synth
+
+ci-warp-stall:
+	$(MAKE) warp-stall-source
+	$(SIGNOFF) run signoff/hsw_top_warp_stall.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_top_warp_stall.ci
 
 # Protocol models
 -include model/model.mk
@@ -278,3 +302,9 @@ ci-top:
 
 # Hand-off views of both levels and closures
 -include flow/handoff.mk
+
+# Release 1.1, the warp port stall counter
+-include flow/eco/warp_stall.mk
+
+# Release 1.1 layout, the warp port stall counter on the top's change
+-include flow/eco/warp_stall_eco.mk

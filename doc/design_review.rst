@@ -308,3 +308,83 @@ faults were kept, and the last column names the run that covers each.
        hand, and was still routing in build C when the pass ended. On the
        updated kit the partition's rounds ran twice, and
        the top's first round found nothing that misses.
+
+Review of the warp port stall counter change
+============================================
+
+Release 1.1 adds WARP_STALL_CYCLES as a functional change of the top on the
+updated kit. Its plan was checked in the same way before the change was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan routed only the added and changed nets at the top. The
+       change's nets cross the 11.976 um west arm and join the ``scan_en``,
+       core reset and clock leaf nets. Changed nets routed alone at this top
+       already stopped on DRT-1231 and then kept 232 violations, most of
+       them in the west channel.
+     - high
+     - The change's first round routes every signal net again, as the top's
+       change on the updated kit does, and its later rounds route only the
+       nets that they change.
+     - The *Release 1.1 pass* run record, section *Routing*, with the
+       router's lines and violation counts of each round, and the routing
+       check of ``hsw_top_warp_stall``.
+   * - F2
+     - From build F's stage times the change's start database exists after
+       about 17,500 s. A full-route change, its final stage, the scan check,
+       a top sign-off and flat timing at two corners would end near
+       22,200 s, and later still if appended after the serial checks.
+     - high
+     - ``make signoff`` starts the change as soon as the top's change on the
+       updated kit ends, beside the frozen top's sign-off, and then runs the
+       change's sign-off beside the checks that remain. The bound is seven
+       hours on eight threads.
+     - Not yet covered. ``make signoff`` with the change has not run from a
+       clean clone (*Release 1.1 pass* run record, section *Not run*).
+   * - F3
+     - The clock leaf nearest the warp port is a split clock gate copy
+       enabled by ``!warp_out_valid || warp_out_ready``, which passes no
+       edge in exactly the stall cycles, so the counter would never count.
+       Scan would still pass, since ``scan_en`` opens the gate. Beside the
+       register block the nearest leaves are ``reg_clk``'s, which would
+       clock the counter at 200 MHz.
+     - high
+     - The new flops hang on leaves of their own, copies of the ungated
+       ``core_clk`` leaf buffer of the chain flop that they follow, on the
+       same parent net, with at most 16 sinks a leaf. The change stage stops
+       if that leaf is gated or not on ``core_clk``.
+     - Equivalence of ``hsw_top_warp_stall`` against the patched synthesis
+       (clock source and enables), and the ``warp_stall`` bench run on the
+       changed netlist in its sign-off's gate-level simulation.
+   * - F4
+     - The interface's acknowledge table promised 1 or 2 cycles for any
+       write to a read-only register. Every access to a core address,
+       writes included, waits while the register domain sees the core in
+       reset, as the specification and the RTL have it. A bench written
+       from the table fails on 0x0024, and would on 0x002C.
+     - low
+     - The interface's acknowledge table and reset cases state the
+       core-address rule for 0x0010 to 0x002C alike, for both releases.
+     - The patched bench's ``warp_stall`` run, which writes 0x0024 and
+       0x002C during a core reset and expects the acknowledge only after the
+       core is seen active.
+   * - F5
+     - The top's scan check compares each traced chain with the chain
+       report of the frozen top, which the kit change reuses because it
+       restitches nothing. With the new flops on a chain, the netlist holds
+       34 flops more than the report, a scan failure.
+     - low
+     - The change writes its own chain report, with the new flops after the
+       chain flop that they follow, and its scan check reads it.
+     - ``make check-scan-warp-stall``, and
+       ``make check-scan-warp-stall-frozen-report``, which runs the same
+       check on the frozen report and must see it fail.

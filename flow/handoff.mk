@@ -1,9 +1,9 @@
-# Hand-off of both levels and closures
+# Hand-off of both levels and closures, and of release 1.1's top
 # Included at the end of the main Makefile, after the change's rules
 
 HANDOFF_DIR := $(BUILD)/handoff
 handoff_script := flow/handoff.py
-handoff_names := frozen-hsw_partition frozen-hsw_top eco-hsw_partition eco-hsw_top
+handoff_names := frozen-hsw_partition frozen-hsw_top eco-hsw_partition eco-hsw_top warp_stall-hsw_top
 
 # Views of the top's change, one corner a session, as at the partition's
 eco_top_views_inputs = $(eco_top_dir)/6_final.stamp $(eco_top_inputs) flow/common/views.tcl
@@ -52,6 +52,10 @@ handoff_eco-hsw_partition = $(call handoff_files,$(ECO_PARTITION),hsw_partition,
 handoff_eco-hsw_top = $(call handoff_files,$(ECO_TOP),hsw_top,top-eco-final,top-eco-gds,top-eco-views,\
   signoff-eco-hsw_top) $(call handoff_partition_views,$(eco_partition_dir)/views,partition-eco-views) $(handoff_kit)
 
+handoff_warp_stall-hsw_top = $(call handoff_files,$(WARP_STALL),hsw_top,warp-stall-final,warp-stall-gds,\
+  warp-stall-views,signoff-warp-stall) $(call handoff_partition_views,$(eco_partition_dir)/views,partition-eco-views) \
+  $(handoff_kit)
+
 # Constraints of one mode, written from the level's SDC on its final
 # database with the sign-off parasitics of the three corners.
 # Arguments: build folder of the level, level, mode, environment, extra inputs.
@@ -94,7 +98,11 @@ handoff-eco-hsw_top:
 	$(call handoff_folder,eco,hsw_top,$(ECO_TOP),$(eco_top_env),\
 	  $(eco_kit_inputs) $(call partition_view_libraries,$(eco_partition_dir)/views))
 
-# Every folder, once the inputs of all four are known to be there. The
+handoff-warp_stall-hsw_top:
+	$(call handoff_folder,warp_stall,hsw_top,$(WARP_STALL),$(warp_stall_env),\
+	  $(eco_kit_inputs) $(call partition_view_libraries,$(eco_partition_dir)/views))
+
+# Every folder, once the inputs of all five are known to be there. The
 # hand-off builds nothing else, so a missing input stops it with the
 # target that writes that input.
 handoff:

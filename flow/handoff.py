@@ -309,7 +309,7 @@ def main():
     for name in ("check", "collect"):
         command = commands.add_parser(name)
         command.add_argument("--folder", required=True, help="hand-off folder")
-        command.add_argument("--closure", default="frozen", help="frozen or eco")
+        command.add_argument("--closure", default="frozen", help="frozen, eco or warp_stall")
         command.add_argument("--level", default="")
         command.add_argument("--file", nargs=3, action="append", default=[], metavar=("NAME", "SOURCE", "TARGET"),
                              help="a file of the hand-off, its source and the make target that writes it")
