@@ -143,6 +143,9 @@ Runs
      - Reset values, writable bits, read-only and unmapped addresses, ignored
        low address bits, back-to-back accesses, and every counter against the
        bench's own count.
+   * - ``warp_stall``
+     - Release 1.1 only. The warp port stall counter, described in the
+       section *Release 1.1* below.
 
 How the figures are measured
 ============================
@@ -192,3 +195,206 @@ Known limits of the bench
   at the ports. The interface bounds when a root reflects an extraction from
   above only, and the top reads no root between a launch and the roots that
   follow its extraction.
+
+Release 1.1
+===========
+
+Release 1.1 adds the counter WARP_STALL_CYCLES at 0x002C and a new ID value,
+0x48535702 (see *Sunlight-HSW interface*, section *Warp port stall
+counter*). Its bench, reference model, register cases and four-state bench
+are release 1.0's files with the patches of the change applied. Release
+1.0's files stay as they are.
+
+Running the bench of release 1.1
+--------------------------------
+
+You first write the patched copy of the sources under the build folder, and
+then run the sign-off command on the change's configuration, whose design
+description is that copy's::
+
+    make warp-stall-source
+    signoff run signoff/hsw_top_warp_stall.toml --only lock,design,bench,coverage,mutants -j 4
+    make check-fourstate-warp-stall
+
+Add ``--out FOLDER`` when another run of the same configuration may be
+going on. The patched bench reads its case files from the copy that holds
+it, so it never reads release 1.0's register list. CI runs the patched
+bench through ``make ci-warp-stall``.
+
+What changes in every run
+-------------------------
+
+The bench counts every ``core_clk`` edge at which ``warp_out_valid`` is high
+and ``warp_out_ready`` is low. Because the counter registers the stall
+before it counts it, the bench also keeps the count one edge behind. A read
+of WARP_STALL_CYCLES must return a value between the two over the time of
+the access.
+
+* Where a run ends with its counter check, that check now compares
+  WARP_STALL_CYCLES exactly with the bench's count.
+* No access to a core register, 0x0010 to 0x002C, may be acknowledged while
+  the core is in reset, whether it is a read or a write. An access that is
+  answered within 40 ns of the fall of ``core_rst_n`` is allowed, since it
+  may complete with a snapshot taken before the reset. Release 1.0's bench
+  applies this rule to reads only.
+* The ``registers`` run reads the patched register list, in which ID reads
+  0x48535702 and 0x002C is a read-only core register that resets to 0 and is
+  compared on all 32 bits. 0x002C is no longer among the unmapped
+  addresses. Every read of ID in the other runs expects the new value.
+
+The ``warp_stall`` run
+----------------------
+
+The run takes the counter through six steps in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - What it checks
+   * - Power-on
+     - ID reads 0x48535702 and WARP_STALL_CYCLES reads 0.
+   * - Known stalls
+     - At threshold 1, a single row is refused for exactly 1, 2, 3, 5, 16, 63
+       and 300 edges in turn and then taken. The bench checks that its own
+       count grew by exactly that length. Once the port is idle, the counter
+       must read the running total exactly.
+   * - Random traffic
+     - Full intake at threshold 8 and timeout 100, with ``warp_out_ready``
+       high in 10%, 50%, 90% and then 0% of cycles, 400 cycles each. A read
+       in each phase is held to the bench's bounds. After the block has
+       drained, the counter must equal the bench's count exactly.
+   * - Core reset alone
+     - A row is refused for 40 edges, and a read must show more than before
+       the stall. A core reset of the minimum length follows in the middle of
+       the stall. A read in the first cycle after the reset must return 0,
+       and 100 cycles later, with the port always ready, the counter must
+       still read 0.
+   * - Writes during a core reset
+     - The case of finding F4, described below.
+   * - Register reset alone
+     - A row is refused for 30 edges, and a register reset of the minimum
+       length follows in the middle of the stall. A read of
+       WARP_STALL_CYCLES in the first cycle after it must not be lower than
+       the count before the reset, because only a core reset clears the
+       counter. ID is read next. Once the row is taken, the counter must
+       equal the bench's count, and the run ends with the counter check.
+
+Writes during a core reset (finding F4)
+---------------------------------------
+
+Before finding F4, the interface's acknowledge table promised an
+acknowledge within 1 or 2 ``reg_clk`` cycles for any write to a read-only
+register. A write to a core address waits for the core like a read does,
+so a bench written from that table fails on 0x0024 (see *Sunlight-HSW
+design review*, finding F4). The ``warp_stall`` run covers the corrected
+rule. For 0x0024 and then 0x002C,
+it holds the core in reset and starts a write of 0xFFFFFFFF 50 cycles into
+the reset. The reset is released after a further minimum length. The write
+must be acknowledged no earlier than 11 core cycles after the release,
+which is the earliest cycle at which the register domain can see the core
+active. That is five edges until the synchronized reset rises, one into the
+core-active register, and two ``reg_clk`` edges, or five core cycles,
+through its synchronizer. The run measured 39 cycles. The register must
+then read 0, since the write is ignored.
+
+Results of release 1.1
+----------------------
+
+The run of ``signoff run signoff/hsw_top_warp_stall.toml --only
+lock,design,bench,coverage,mutants -j 4`` ended with SIGNOFF PARTIAL, which
+``--only`` gives, and all five checks that it ran passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Check
+     - Result
+     - Bar
+   * - Bench on the RTL
+     - 11 of 11 runs ``BENCH PASS``
+     - every run
+   * - Simulation time of all runs
+     - 11.5 s
+     - 20 s, the bench's ``seconds`` in the design description
+   * - Line coverage
+     - 99.812% (1,063 of 1,065)
+     - 90%
+   * - Branch coverage
+     - 99.451% (362 of 364)
+     - 90%
+   * - Mutants over all modules
+     - 28 of 30 caught (93.3%)
+     - 85%
+   * - Mutants in control logic
+     - 17 of 20 caught (85%)
+     - 70%
+   * - Four-state simulation (``make check-fourstate-warp-stall``)
+     - ``FOURSTATE PASS``
+     - pass
+   * - Release 1.0's bench on release 1.0's RTL
+     - 10 of 10 runs pass
+     - every run
+
+The two lines that no run reaches are the event counters' carry into the
+upper half, which takes 65,536 events of one counter. The mutant draw of
+the patched copy is the same as release 1.0's and holds no mutant in the
+new logic. Its five survivors are release 1.0's. The mutant figures
+therefore say nothing about the counter, and the probes below stand in for
+them.
+
+The patched four-state bench reads WARP_STALL_CYCLES as 0 after reset,
+holds one warp at a stalled port for 20 cycles and compares the counter with
+its own count, and reads 0 again after the core reset. It also expects the
+new ID value.
+
+Bad-input probes
+----------------
+
+Each probe below was made in a scratch copy of the patched sources and run
+through the patched bench, and each one failed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Probe
+     - Fault
+   * - Counter removed
+     - The RTL has no stall counter behind 0x002C.
+   * - Release 1.0's RTL under the patched bench
+     - The old ID, no counter, and 0x002C unmapped.
+   * - Old ID
+     - ID reads 0x48535701 with the counter in place.
+   * - Taken rows counted
+     - The counter counts rows that are taken instead of rows that are
+       refused.
+   * - Counter not cleared by a core reset
+     - The counter keeps its value through a core reset.
+   * - Register domain acknowledges core writes (F4)
+     - A write to a core address is answered by the register domain, even
+       while the core is in reset.
+   * - Register reset clears the counters
+     - A register reset clears the core counters too.
+   * - Release 1.0's ``registers.hex``
+     - The patched bench reads release 1.0's register list, with the old ID
+       and 0x002C unmapped.
+
+A counter without the event stage, which counts each stall in its own
+cycle, passes every run. The one-cycle lag shows only in a read whose
+snapshot falls in the cycle after a stalled edge. The bench accepts both
+values there, because the cycle in which the snapshot is taken cannot be
+seen at the ports.
+
+Not covered in release 1.1
+--------------------------
+
+* The carry of WARP_STALL_CYCLES into bit 16 and above is not reached, nor
+  is its wrap at 2^32. The largest count in any run is 2,906.
+* The one-cycle lag of the event stage is not checked, as the probe above
+  shows.
+* No mutant is drawn in the new logic.
+* The gate-level runs of the patched bench on the changed netlist belong to
+  the change's full sign-off and are not reported here.
