@@ -272,8 +272,9 @@ ci-flow:
 ci-top:
 	$(MAKE) early-hsw_top-synth
 
+# The change's corners read the updated kit, which the kit update writes
 ci-warp-stall:
-	$(MAKE) warp-stall-source
+	$(MAKE) kit-update warp-stall-source
 	$(SIGNOFF) run signoff/hsw_top_warp_stall.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_top_warp_stall.ci
 
 # Protocol models

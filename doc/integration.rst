@@ -27,7 +27,8 @@ Hand-off views
 ``make handoff`` writes one folder for each closure and level. The
 original kit's views are in ``build/handoff/frozen/LEVEL`` and the updated
 kit's in ``build/handoff/eco/LEVEL``, where ``LEVEL`` is ``hsw_top`` or
-``hsw_partition``. In build F each frozen folder holds 12 files and each
+``hsw_partition``. Release 1.1's top is in
+``build/handoff/warp_stall/hsw_top`` (see *Release 1.1*). In build F each frozen folder holds 12 files and each
 change folder 14, with the manifest beside them.
 
 .. list-table:: Files of each hand-off folder (build F)
@@ -778,6 +779,30 @@ that change what you plan for.
 ``build/handoff/frozen`` and ``build/handoff/eco``, as the *Physical-design
 flow* document describes under *Hand-off*. In build F it wrote
 all four folders, each with a sign-off verdict of PASS in its manifest.
+
+Release 1.1
+===========
+
+Release 1.1 adds the warp port stall counter WARP_STALL_CYCLES at 0x002C and
+changes ID to 0x48535702. The *Sunlight-HSW interface* document gives the
+register and its read rules. Nothing else changes at the ports, so you
+integrate release 1.1 exactly as release 1.0. The outline, pins, pin
+order, supply feed points and the partitions are those of the updated
+kit's closure, and the partition's views are those of its change on the
+updated kit.
+
+Release 1.1 is a change of the top alone, made on the updated kit's
+closure. Its counter's cells go into free sites of the west arm beside the
+register block, and no placed cell of that closure moves. Its 34 new flops
+are scan flops on the top's third ``core_clk`` chain, ``scan_in[18]`` to
+``scan_out[18]``, which grows from 1,286 to 1,320 flops. They are clocked
+from new leaves of the ungated ``core_clk`` tree. If your test program
+holds the chain lengths, take them from the change's own chain report.
+
+``make handoff`` writes the changed top's views into
+``build/handoff/warp_stall/hsw_top``, beside the two closures of release
+1.0, with the same files as the updated kit's top folder and its own
+manifest and sign-off verdict.
 
 Estimates
 =========
