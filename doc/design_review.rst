@@ -335,9 +335,10 @@ built.
      - The change's first round routes every signal net again, as the top's
        change on the updated kit does, and its later rounds route only the
        nets that they change.
-     - The *Release 1.1 pass* run record, section *Routing*, with the
-       router's lines and violation counts of each round, and the routing
-       check of ``hsw_top_warp_stall``.
+     - The *Release 1.1 trial* run record, section *Routing*, with the
+       router's violation counts. The first round routed every net and
+       left one violation that its mends did not clear, so the later
+       rounds and the routing check of ``hsw_top_warp_stall`` have not run.
    * - F2
      - From build F's stage times the change's start database exists after
        about 17,500 s. A full-route change, its final stage, the scan check,
@@ -349,7 +350,7 @@ built.
        change's sign-off beside the checks that remain. The bound is seven
        hours on eight threads.
      - Not yet covered. ``make signoff`` with the change has not run from a
-       clean clone (*Release 1.1 pass* run record, section *Not run*).
+       clean clone (*Release 1.1 trial* run record, section *Not run*).
    * - F3
      - The clock leaf nearest the warp port is a split clock gate copy
        enabled by ``!warp_out_valid || warp_out_ready``, which passes no
@@ -362,9 +363,12 @@ built.
        ``core_clk`` leaf buffer of the chain flop that they follow, on the
        same parent net, with at most 16 sinks a leaf. The change stage stops
        if that leaf is gated or not on ``core_clk``.
-     - Equivalence of ``hsw_top_warp_stall`` against the patched synthesis
-       (clock source and enables), and the ``warp_stall`` bench run on the
-       changed netlist in its sign-off's gate-level simulation.
+     - Planned: equivalence of ``hsw_top_warp_stall`` against the patched
+       synthesis (clock source and enables), and the ``warp_stall`` bench
+       run on the changed netlist in its sign-off's gate-level simulation.
+       Neither has run, since the change is not routed. The change stage
+       placed the three leaves on the parent net of an ungated ``core_clk``
+       leaf (*Release 1.1 trial* run record).
    * - F4
      - The interface's acknowledge table promised 1 or 2 cycles for any
        write to a read-only register. Every access to a core address,
@@ -385,6 +389,7 @@ built.
      - low
      - The change writes its own chain report, with the new flops after the
        chain flop that they follow, and its scan check reads it.
-     - ``make check-scan-warp-stall``, and
+     - Planned: ``make check-scan-warp-stall``, and
        ``make check-scan-warp-stall-frozen-report``, which runs the same
-       check on the frozen report and must see it fail.
+       check on the frozen report and must see it fail. Neither has run,
+       since the change has no final netlist yet.

@@ -791,15 +791,18 @@ order, supply feed points and the partitions are those of the updated
 kit's closure, and the partition's views are those of its change on the
 updated kit.
 
-Release 1.1 is a change of the top alone, made on the updated kit's
-closure. Its counter's cells go into free sites of the west arm beside the
-register block, and no placed cell of that closure moves. Its 34 new flops
-are scan flops on the top's third ``core_clk`` chain, ``scan_in[18]`` to
+Release 1.1 is not made yet. Its layout change does not route clean, so
+there are no views of it, and you should integrate release 1.0 until its
+sign-off passes. The run record *Release 1.1 trial* gives the state.
+
+The change is one of the top alone, made on the updated kit's closure. Its
+counter's cells go into free sites of the west arm beside the register
+block, and no placed cell of that closure moves. Its 34 new flops are scan
+flops on the top's third ``core_clk`` chain, ``scan_in[18]`` to
 ``scan_out[18]``, which grows from 1,286 to 1,320 flops. They are clocked
 from new leaves of the ungated ``core_clk`` tree. If your test program
 holds the chain lengths, take them from the change's own chain report.
-
-``make handoff`` writes the changed top's views into
+``make handoff`` is to write the changed top's views into
 ``build/handoff/warp_stall/hsw_top``, beside the two closures of release
 1.0, with the same files as the updated kit's top folder and its own
 manifest and sign-off verdict.
