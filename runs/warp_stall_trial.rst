@@ -144,12 +144,36 @@ route that it stops.
        violation, wires and global routes made again, seed 43
      - 1,501 violations after the first pass, down to the same single one
    * - The same with seed 44
-     - recorded below when the run ends
+     - the same single one
+   * - The same with seed 45
+     - see *Failed database* below
 
 The first run of the stage capped the full route at the flow's 64 passes
 and was stopped in its 25th pass, one violation left since the 16th. The
 stage now stops the full route after 30 passes and hands over to the
 mend.
+
+Failed database
+---------------
+
+The last mend, with seed 45, ended on the same single violation, and the
+stage saved its database as ``eco_0_failed.odb`` before it stopped. The
+nets with wire within 1.5 um of the violation were listed in that database
+and in the start database. Of the 221 nets there after the change, one is
+new: ``warp_stall_net_810``, on M1 to M3. It runs from
+``warp_stall_cell_505``, an inverter at (88.02, 55.35) um in the south
+channel, to ``warp_stall_cell_507`` at (37.21, 87.75) um in the west arm,
+and so passes the partition's corner. The inverter reads ``live_hits[1]``,
+whose flop sits at (88.83, 45.09) um in the south channel. The old cone
+read that flop through a buffer that the flow's repair had placed, while
+the edit list connects the new cone to the flop's own output net, and the
+placement by the mean of connected cells set the inverter half-way.
+
+.. figure:: warp_stall_trial_cells.png
+   :width: 100%
+
+   The failed database's cells by unit. The new cells carry no unit prefix
+   and count as the top's own logic.
 
 Not run
 -------
@@ -168,8 +192,10 @@ Next step
 ---------
 
 The violation's cause is room in one column of the centre junction, not
-the router's luck, since it came back with every seed and every rip-up.
-The next run should keep the junction free of the change's new nets, by
-placing the event stage beside the warp port so that one net crosses the
-junction in place of two, or give ``net4136`` a global route on M5 through
-the column, as its guide above it already has.
+the router's luck, since it came back with every seed and every rip-up,
+and a new net of the change runs through that column. The next run should
+connect each new cell to the copy of a register's output that the flow's
+buffers already carry nearest to it, in place of the register's own output
+net, so that the new cones stay in the west arm, and place the event stage
+beside the warp port, so that one net in place of two crosses the
+junction.
