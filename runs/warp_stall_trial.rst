@@ -199,3 +199,13 @@ buffers already carry nearest to it, in place of the register's own output
 net, so that the new cones stay in the west arm, and place the event stage
 beside the warp port, so that one net in place of two crosses the
 junction.
+
+The change stage now does the first of these. Before the new cells are
+placed, each input of a new cell moves to the copy of its value, through
+the start database's non-inverting buffers, whose driver lies nearest to
+the cell's other connections. Run through placement alone, it moved 28
+inputs. Six new cells still sit in the south channel, against six before,
+and one lies within 8 um of the violation, against none before, so the
+step does not by itself clear the junction. It has not been routed. The
+new flops' anchor became ``u_register_block.register_value[83]``, on the
+same chain.

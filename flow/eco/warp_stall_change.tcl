@@ -143,51 +143,165 @@ progress "[llength $connections] pins connected, [llength $reconnections] endpoi
 # that cells reached only through other new cells settle between them.
 # Nets of more than 24 pins, such as the reset and scan enable trees' roots,
 # span the die and are left out.
+proc settle_positions {} {
+  global new_insts position
+  for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $new_insts {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          set other_name [$other_inst getName]
+          if {[dict exists $position $other_name]} {
+            set xy [dict get $position $other_name]
+            if {$xy eq ""} {
+              continue
+            }
+          } else {
+            set xy [$other_inst getLocation]
+          }
+          set sum_x [expr {$sum_x + [lindex $xy 0]}]
+          set sum_y [expr {$sum_y + [lindex $xy 1]}]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set sum_x [expr {$sum_x + [$box xMin]}]
+          set sum_y [expr {$sum_y + [$box yMin]}]
+          incr count
+        }
+      }
+      if {$count} {
+        dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      }
+    }
+  }
+}
 set position [dict create]
 foreach inst $new_insts {
   dict set position [$inst getName] {}
 }
-for {set pass 0} {$pass < 20} {incr pass} {
-  foreach inst $new_insts {
+settle_positions
+
+# Nets that carry a net's value through non-inverting buffers of the start
+# database, the net itself first
+proc buffer_copies {net} {
+  global position
+  set copies [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $position [$inst getName]] ||
+          ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [lsearch -exact $copies $out] < 0} {
+        lappend copies $out
+        lappend queue $out
+      }
+    }
+  }
+  return $copies
+}
+
+# Place of a net's driver, a cell or a port
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+
+# Hang each input of a new cell on the copy of its value that lies nearest
+# the cell's other connections. The flow's repair carries many register
+# outputs across the die through buffers, and the old cones read the copy
+# beside them. Read at the register itself, an inverter reading a flop of
+# the south channel settled half-way to the west arm, and its wire crossed
+# the centre junction where the full route then left a violation.
+set moved_inputs 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
+        [string match warp_stall_* [$net getName]]} {
+      continue
+    }
+    set copies [buffer_copies $net]
+    if {[llength $copies] < 2} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" ||
-          [llength [$net getITerms]] + [llength [$net getBTerms]] > 24} {
+    foreach other_iterm [$inst getITerms] {
+      set other_net [$other_iterm getNet]
+      if {$other_iterm eq $iterm || $other_net eq "NULL" || [$other_net isSpecial] ||
+          [$other_net getSigType] eq "CLOCK" || [llength [$other_net getITerms]] > 24} {
         continue
       }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
+      foreach other [$other_net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq [$inst getName]} {
           continue
         }
-        set other_name [$other_inst getName]
         if {[dict exists $position $other_name]} {
           set xy [dict get $position $other_name]
-          if {$xy eq ""} {
-            continue
-          }
         } else {
-          set xy [$other_inst getLocation]
+          set xy [[$other getInst] getLocation]
         }
-        set sum_x [expr {$sum_x + [lindex $xy 0]}]
-        set sum_y [expr {$sum_y + [lindex $xy 1]}]
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set sum_x [expr {$sum_x + [$box xMin]}]
-        set sum_y [expr {$sum_y + [$box yMin]}]
-        incr count
+        if {$xy ne ""} {
+          set sum_x [expr {$sum_x + [lindex $xy 0]}]
+          set sum_y [expr {$sum_y + [lindex $xy 1]}]
+          incr count
+        }
       }
     }
-    if {$count} {
-      dict set position [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    if {!$count} {
+      continue
+    }
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    set best ""
+    set best_distance 0
+    foreach copy $copies {
+      set xy [driver_place $copy]
+      if {$xy eq ""} {
+        continue
+      }
+      set distance [expr {abs([lindex $xy 0] - $target_x) + abs([lindex $xy 1] - $target_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_inputs
     }
   }
 }
+settle_positions
+progress "$moved_inputs inputs of new cells moved to a nearer buffered copy of their value"
 foreach inst $new_insts {
   set xy [dict get $position [$inst getName]]
   if {$xy eq ""} {
@@ -398,39 +512,47 @@ detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed $route_seed \
 set markers [drt::detailed_route_num_drvs]
 progress "every signal net routed again, $markers violations"
 
-# Nets that the router's violation report names, and the signal nets of
-# the cells that it names
+# Signal nets whose global route passes within 2 um of a violation in the
+# router's report. Clock nets keep their wires, so that the clock tree's
+# delays stay as they were.
 proc violation_nets {report} {
-  global block
-  set nets [dict create]
+  global block dbu
+  set boxes {}
   set channel [open $report r]
   foreach line [split [read $channel] "\n"] {
-    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
-      if {$kind eq "net"} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $name $net
-        }
-      } elseif {[set inst [$block findInst $name]] ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      set margin [expr {2.0 * $dbu}]
+      lappend boxes [list [expr {$x1 * $dbu - $margin}] [expr {$y1 * $dbu - $margin}] \
+        [expr {$x2 * $dbu + $margin}] [expr {$y2 * $dbu + $margin}]]
+    }
+  }
+  close $channel
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [string match clk* [$net getName]] ||
+        [string match clock_* [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach area $boxes {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          dict set nets [$net getName] $net
         }
       }
     }
   }
-  close $channel
   return $nets
 }
 
-# Mend what the full route left, at most three times. The nets of each
-# violation get new global routes as well as new wires. On their old
-# guides alone, a west-edge scan input that the full route left 12 nm too
-# close to a VSS strap at the south-west partition's corner came back to
-# the same place twice. A pin disconnected and connected again makes the
-# incremental global route take the net up again.
+# Mend what the full route left, at most three times. On its old guides
+# alone, a west-edge scan input that the full route left 12 nm too close to
+# a VSS strap at the south-west partition's corner came back to the same
+# place twice. So every net whose global route passes the violation loses
+# its wires and its global route, which the incremental global route makes
+# again once a pin of the net is disconnected and connected, and each
+# attempt routes with a seed of its own.
 for {set attempt 1} {$markers > 0 && $attempt <= 3} {incr attempt} {
   set nets [violation_nets $report_dir/${output}_drc.rpt]
   if {![dict size $nets]} {
@@ -446,8 +568,8 @@ for {set attempt 1} {$markers > 0 && $attempt <= 3} {incr attempt} {
     $iterm connect $net
   }
   global_route -end_incremental
-  progress "attempt $attempt: the [dict size $nets] nets of $markers violations routed again: [dict keys $nets]"
-  detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed $route_seed \
+  progress "attempt $attempt: the [dict size $nets] nets near $markers violations routed again"
+  detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed [expr {$route_seed + $attempt}] \
     -droute_end_iter $route_iterations -verbose 1
   set markers [drt::detailed_route_num_drvs]
   progress "attempt $attempt: $markers violations"
