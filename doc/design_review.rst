@@ -335,10 +335,11 @@ built.
      - The change's first round routes every signal net again, as the top's
        change on the updated kit does, and its later rounds route only the
        nets that they change.
-     - The *Release 1.1 trial* run record, section *Routing*, with the
-       router's violation counts. The first round routed every net and
-       left one violation that its mends did not clear, so the later
-       rounds and the routing check of ``hsw_top_warp_stall`` have not run.
+     - The *Release 1.1 trial* run record, sections *Routing* and *Run
+       with inputs on the nearest copy*, with the router's violation
+       counts. The first round routed every net, first with one violation
+       left and then clean. The later rounds had not ended and the routing
+       check of ``hsw_top_warp_stall`` has not run.
    * - F2
      - From build F's stage times the change's start database exists after
        about 17,500 s. A full-route change, its final stage, the scan check,

@@ -20,4 +20,5 @@ release_top,hsw_top,signoff,35.3,0.0,10.5,0,0,4230,"trial build E, equal byte fo
 clean_f_partition_eco,hsw_partition_eco,signoff,24.4,0.0,9.9,0,0,3861,"change on the updated kit in build F: 0 banned cells, 37 added, 10 resized, 94 nets routed again; SIGNOFF PASS, release bars passed; see release_pass.rst"
 clean_f_top_eco,hsw_top_eco,signoff,29.0,0.0,8.6,0,0,4230,"change on the updated kit in build F: 0 banned cells, 9 added, 1 resized, every signal net routed again; IR 1.90% on VDD; SIGNOFF PASS, release bars passed (31 checks); flat timing setup +22.9 ps, hold +8.6 ps, insertion 412.8 ps, skew 84.7 ps; make signoff wall time 19201 s; see release_pass.rst"
 clean_f_top,hsw_top,signoff,35.3,0.0,10.5,0,0,4230,"make signoff from a clean clone of fa35814 (build F), equal byte for byte to trial build E's top; signed off again after the release with --record, which renewed the top's rows of signoff.csv (SIGNOFF PASS, 29 checks with the record written); the change's rows were renewed the same way from the database of clean_f_top_eco (SIGNOFF PASS, 30 checks); static IR drop 1.89% on VDD; see release_pass.rst"
-warp_stall_trial,hsw_top_warp_stall,5_3_eco (first round),n/a (not timed),n/a (not timed),n/a (not timed),n/a (incremental global route reports none),1 (router: M3 spacing to a VSS via pad),n/a,"release 1.1 change on build F's updated-kit top: 69 endpoints changed, 34 registers and 777 cells added, 501 removed, every signal net routed again; one violation left after three kinds of mend, so no routed database, no sign-off; see warp_stall_trial.rst"
+warp_stall_trial,hsw_top_warp_stall,5_3_eco (first round),n/a (not timed),n/a (not timed),n/a (not timed),n/a (incremental global route reports none),1 (router: M3 spacing to a VSS via pad),n/a,"release 1.1 change on build F's updated-kit top before the nearest-copy step: 69 endpoints changed, 34 registers and 777 cells added, 501 removed, every signal net routed again; one violation left after three kinds of mend; see warp_stall_trial.rst"
+warp_stall_copies,hsw_top_warp_stall,5_3_eco (first timing round),26.5,0.0,10.9,n/a (incremental global route reports none),0,n/a,"release 1.1 change at commit 2d2960b with new cells' inputs on the nearest buffered copy: full route 0 violations, 30611 nets routed again; first round timed in the flow's view after extraction with the updated rules, 59 slew violations sent to a repair round; not signed off; see warp_stall_trial.rst"

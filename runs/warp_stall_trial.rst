@@ -4,10 +4,11 @@ Release 1.1 trial
 This record covers the first runs of release 1.1, the warp port stall
 counter, as a functional change of the top on the updated kit. The patched
 sources, their bench and the edit list are complete. The change stage
-applied the edits to the updated kit's closure, but its full route left one
-violation that three kinds of mend did not clear, so the change has no
-routed database yet, and the level ``hsw_top_warp_stall`` is not signed
-off. Every run used build F's folders (``runs/release_pass.rst``) as its
+applied the edits to the updated kit's closure. Its full route first left
+one violation that three kinds of mend did not clear. Once each new cell
+read the nearest buffered copy of its inputs, the full route ended with no
+violation (section *Run with inputs on the nearest copy*). The level
+``hsw_top_warp_stall`` is not signed off in this record. Every run used build F's folders (``runs/release_pass.rst``) as its
 start, on eight threads, the detailed router at the same count.
 
 What was run
@@ -175,11 +176,44 @@ placement by the mean of connected cells set the inverter half-way.
    The failed database's cells by unit. The new cells carry no unit prefix
    and count as the top's own logic.
 
+Run with inputs on the nearest copy
+-----------------------------------
+
+The change stage with that step, commit ``2d2960b``, moved 28 inputs of
+new cells to a nearer buffered copy, placed the 811 new cells with no
+placed cell moved (the farthest new cell 19.32 um from its first place),
+stitched the 34 new flops after ``u_register_block.register_value[83]`` on
+the same chain from ``scan_in[18]``, hung them on three new leaves as
+before, and destroyed and routed again all 30,611 signal wires.
+
+.. list-table:: Full route with inputs on the nearest copy, violations after each pass
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Passes
+     - Violations
+   * - 0 to 19
+     - 19,005, 4,154, 3,226, 507, 229, 200, 122, 106, 66, 66, 42, 32, 32,
+       2, 2, 2, 1, 1, 1, 0
+
+No mend was needed. The stage's own figures (``eco_0.changes.txt``) are
+501 cells removed, 34 registers and 780 cells added (777 from the patched
+synthesis and three clock leaves), 69 endpoints moved and 30,611 nets
+routed again, with 0 routing violations and 0 banned cells.
+
+Its first timing round, extracted with the updated rules in a session of
+its own and timed in the flow's view (functional, ``scan_en`` free), gave
+setup +26.5 ps at SS and +199.5 ps at FF, hold +32.4 ps at SS and +10.9 ps
+at FF, total negative slack 0, and 59 slew violations, so the round went
+on to a repair with the changed nets routed alone. 29,558 cells, 5,280
+flops and 8.6% SLVT. That repair, the later rounds and the stages after
+them were still running when this record was written.
+
 Not run
 -------
 
-Because the change stage stops while a violation is left, nothing after
-it ran: the timing rounds, the final stage, GDS, the scan shift check on
+At the time of this record, nothing after the change stage's first
+timing round had ended: the later timing rounds, the final stage, GDS, the scan shift check on
 the change's chain report and on the frozen one (finding F5), the banned
 cell check, the sign-off of ``hsw_top_warp_stall`` with its release run,
 the flat timing across ``hsw_partition_eco`` and this level, the level
@@ -191,21 +225,11 @@ skew figure of the change.
 Next step
 ---------
 
-The violation's cause is room in one column of the centre junction, not
+The violation's cause was room in one column of the centre junction, not
 the router's luck, since it came back with every seed and every rip-up,
-and a new net of the change runs through that column. The next run should
-connect each new cell to the copy of a register's output that the flow's
-buffers already carry nearest to it, in place of the register's own output
-net, so that the new cones stay in the west arm, and place the event stage
-beside the warp port, so that one net in place of two crosses the
-junction.
-
-The change stage now does the first of these. Before the new cells are
-placed, each input of a new cell moves to the copy of its value, through
-the start database's non-inverting buffers, whose driver lies nearest to
-the cell's other connections. Run through placement alone, it moved 28
-inputs. Six new cells still sit in the south channel, against six before,
-and one lies within 8 um of the violation, against none before, so the
-step does not by itself clear the junction. It has not been routed. The
-new flops' anchor became ``u_register_block.register_value[83]``, on the
-same chain.
+and a new net of the change ran through that column. With each new cell's
+inputs on the nearest buffered copy, the full route ended clean, so the
+event stage did not need another place. What remains is to let the change
+stage's repair rounds end, then run the final stage, GDS, the scan checks
+(finding F5), the level's sign-off with its release run, the flat timing
+and the level report, and ``make signoff`` from a clean clone (finding F2).
