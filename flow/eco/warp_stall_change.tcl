@@ -381,11 +381,9 @@ while {[llength $remaining]} {
   lassign [$nearest getLocation] x y
 }
 
-# Stitch them in. Each new flop's scan enable shares the anchor's net.
-set enable_net [[$anchor_inst findITerm SE] getNet]
+# Stitch them in
 set previous $anchor_out
 foreach inst $order {
-  [$inst findITerm SE] connect $enable_net
   [$inst findITerm SI] connect $previous
   set previous [[$inst findITerm QN] getNet]
   if {$previous eq "NULL"} {
@@ -415,6 +413,18 @@ foreach line $chain_lines {
 }
 close $channel
 progress "wrote $report_dir/scan_chains.txt"
+
+# Find the anchor's scan enable buffer. Hung on the anchor's own enable
+# net, the new flops' enable pins broke the slew limit there (505 ps
+# against 320), so each clock leaf's flops get a copy of that buffer on
+# the same parent net.
+set enable_net [[$anchor_inst findITerm SE] getNet]
+set enable_driver [net_driver $enable_net]
+if {$enable_driver eq "" || ![string match BUF* [[[$enable_driver getInst] getMaster] getName]]} {
+  error "the anchor's scan enable net [$enable_net getName] is not driven by a buffer"
+}
+set enable_inst [$enable_driver getInst]
+set enable_parent [[$enable_inst findITerm A] getNet]
 
 # Clock the new flops from ungated core_clk leaves of their own, each a copy
 # of the anchor's leaf buffer on the same parent net, at most 16 sinks a leaf
@@ -457,6 +467,19 @@ for {set leaf 0} {$leaf < $leaves} {incr leaf} {
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
   progress "clock leaf warp_stall_clock_net_$leaf: $count flops, a [[$leaf_inst getMaster] getName] on [$parent getName]"
+
+  # Enable buffer of this leaf's flops
+  set enable_buffer [odb::dbInst_create $block [$enable_inst getMaster] warp_stall_scan_enable_buffer_$leaf]
+  set enable_leaf [odb::dbNet_create $block warp_stall_scan_enable_net_$leaf]
+  [$enable_buffer findITerm A] connect $enable_parent
+  [$enable_buffer findITerm Y] connect $enable_leaf
+  foreach inst [lrange $by_x $first $last] {
+    [$inst findITerm SE] connect $enable_leaf
+  }
+  $enable_buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $enable_buffer setPlacementStatus PLACED
+  lappend new_insts $enable_buffer
+  progress "scan enable warp_stall_scan_enable_net_$leaf: $count flops, a [[$enable_inst getMaster] getName] on [$enable_parent getName]"
 }
 global_connect
 
@@ -579,8 +602,9 @@ for {set attempt 1} {$markers > 0 && $attempt <= 3} {incr attempt} {
 set channel [open $report_dir/$output.changes.txt w]
 puts $channel "cells_removed [llength $removed]"
 puts $channel "registers_added [llength $registers]"
-puts $channel "cells_added [expr {[llength $cells] + $leaves}]"
+puts $channel "cells_added [expr {[llength $cells] + 2 * $leaves}]"
 puts $channel "clock_leaves_added $leaves"
+puts $channel "scan_enable_buffers_added $leaves"
 puts $channel "endpoints_moved [llength $reconnections]"
 puts $channel "nets_rerouted $routed"
 puts $channel "routing_violations $markers"
