@@ -245,7 +245,7 @@ the access.
 The ``warp_stall`` run
 ----------------------
 
-The run takes the counter through six steps in this order.
+The run takes the counter through nine steps in this order.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,46 @@ The run takes the counter through six steps in this order.
        WARP_STALL_CYCLES in the first cycle after it must not be lower than
        the count before the reset, because only a core reset clears the
        counter. ID is read next. Once the row is taken, the counter must
-       equal the bench's count, and the run ends with the counter check.
+       equal the bench's count.
+   * - Reads during a stall
+     - At threshold 1, a single row is refused while WARP_STALL_CYCLES is
+       read four times. Each read must return exactly the bench's count at
+       the edge that loads its snapshot, as described below.
+   * - Reads against random ready
+     - Full intake at threshold 8 and timeout 100, with ``warp_out_ready``
+       high in 30% of cycles. Six reads are compared in the same way. After
+       the block has drained, the counter must equal the bench's count
+       exactly.
+   * - Carry into bit 16
+     - A row is refused until the count reaches exactly 0xFFFF, and the idle
+       counter must then read 0x0000FFFF. The next row is refused for one
+       edge, after which the counter must read 0x00010000. A third row is
+       refused while three reads are compared at their snapshot edges, all
+       above 0x10000. The run ends with the counter check.
+
+Reads compared at the snapshot's edge
+-------------------------------------
+
+The event stage shows only in a read whose snapshot is loaded in the cycle
+after a stalled edge. To check it, the bench must know the edge at which
+the snapshot is loaded. The sign-off's design check fails a bench that
+reaches inside the design, so the bench finds that edge from the register
+port. It starts each of these reads on an idle channel, four ``reg_clk``
+cycles after the previous access. The request then rises at the first
+``reg_clk`` edge that samples ``reg_req``. It passes the two flops of its
+synchronizer at the next two ``core_clk`` edges, and the snapshot is loaded
+at the third. In the bench every ``reg_clk`` edge comes 0.3 ns after a
+``core_clk`` edge, so which core edge is the first is never in doubt.
+
+The snapshot thus holds the counter as it stood after the second of those
+edges. With the event stage, that value counts every stalled edge up to the
+first one and not a stall at the second. The read must return exactly that
+count. A counter without the event stage also counts the second edge, so it
+reads one more whenever the port was stalled there.
+
+The counter cannot be preloaded from the ports. The carry step therefore
+refuses a row for every cycle up to the carry, which takes about 6 s of the
+run's time.
 
 Writes during a core reset (finding F4)
 ---------------------------------------
@@ -302,9 +341,10 @@ then read 0, since the write is ignored.
 Results of release 1.1
 ----------------------
 
-The run of ``signoff run signoff/hsw_top_warp_stall.toml --only
-lock,design,bench,coverage,mutants -j 4`` ended with SIGNOFF PARTIAL, which
-``--only`` gives, and all five checks that it ran passed.
+The figures below come from the full sign-off run of the level,
+``signoff run signoff/hsw_top_warp_stall.toml --record -j 8`` in build F,
+whose lock, design, bench, gate-level, coverage and mutant checks all
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -317,13 +357,13 @@ lock,design,bench,coverage,mutants -j 4`` ended with SIGNOFF PARTIAL, which
      - 11 of 11 runs ``BENCH PASS``
      - every run
    * - Simulation time of all runs
-     - 11.5 s
+     - 16.6 s
      - 20 s, the bench's ``seconds`` in the design description
    * - Line coverage
-     - 99.812% (1,063 of 1,065)
+     - 100% (1,065 of 1,065)
      - 90%
    * - Branch coverage
-     - 99.451% (362 of 364)
+     - 99.725% (363 of 364)
      - 90%
    * - Mutants over all modules
      - 28 of 30 caught (93.3%)
@@ -338,12 +378,13 @@ lock,design,bench,coverage,mutants -j 4`` ended with SIGNOFF PARTIAL, which
      - 10 of 10 runs pass
      - every run
 
-The two lines that no run reaches are the event counters' carry into the
-upper half, which takes 65,536 events of one counter. The mutant draw of
-the patched copy is the same as release 1.0's and holds no mutant in the
-new logic. Its five survivors are release 1.0's. The mutant figures
-therefore say nothing about the counter, and the probes below stand in for
-them.
+The carry step reaches the event counter's carry into the upper half,
+which no other run does. The one branch that no run reaches is the warp
+control's wait counter holding at its maximum. The ``warp_stall`` run
+takes about 6.5 s of the 16.6 s. The mutant draw of the patched copy is the same
+as release 1.0's and holds no mutant in the new logic. Its five survivors
+are release 1.0's. The mutant figures therefore say nothing about the
+counter, and the probes below stand in for them.
 
 The patched four-state bench reads WARP_STALL_CYCLES as 0 after reset,
 holds one warp at a stalled port for 20 cycles and compares the counter with
@@ -381,20 +422,33 @@ through the patched bench, and each one failed it.
    * - Release 1.0's ``registers.hex``
      - The patched bench reads release 1.0's register list, with the old ID
        and 0x002C unmapped.
+   * - Event stage removed
+     - The stall is fed straight to the counter, so the count does not lag
+       the port. Eight of the 13 reads compared at their snapshot edges
+       fail. The five that pass are reads against random ready whose
+       second edge was not stalled.
+   * - Late carry
+     - The carry flag is formed from the low half after the increment
+       instead of before it, so the upper half moves one event late. The
+       counter reads 0 instead of 0x00010000 after the carry.
+   * - Carry dropped
+     - The upper half never counts, so the counter wraps at 2^16. Every
+       read after the carry fails.
 
-A counter without the event stage, which counts each stall in its own
-cycle, passes every run. The one-cycle lag shows only in a read whose
-snapshot falls in the cycle after a stalled edge. The bench accepts both
-values there, because the cycle in which the snapshot is taken cannot be
-seen at the ports.
+The last three probes were run through the ``warp_stall`` run. Before the
+reads at the snapshot's edge were added, a counter without the event stage
+passed every run.
+
+A counter that saturates at 0xFFFFFFFF instead of wrapping was also tried,
+and it passes the ``warp_stall`` run, because no run reaches 2^32.
 
 Not covered in release 1.1
 --------------------------
 
-* The carry of WARP_STALL_CYCLES into bit 16 and above is not reached, nor
-  is its wrap at 2^32. The largest count in any run is 2,906.
-* The one-cycle lag of the event stage is not checked, as the probe above
-  shows.
+* The wrap of WARP_STALL_CYCLES from 0xFFFFFFFF to 0 is not reached. The
+  bench simulates about 11,000 cycles a second, so 2^32 stalled cycles
+  would take about 100 hours, and the bench may not preload the counter
+  from inside the design. The largest count in any run is 65,670.
 * No mutant is drawn in the new logic.
 * The gate-level runs of the patched bench on the changed netlist belong to
   the change's full sign-off and are not reported here.

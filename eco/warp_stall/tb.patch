@@ -168,7 +168,7 @@
      register_access(1'b1, ADDRESS_THRESHOLD, 32'd9, data, acknowledged, 1'b1);
      register_access(1'b0, ADDRESS_THRESHOLD, 32'h0, data, acknowledged, 1'b1);
      if (data != 9) fail($sformatf("back-to-back threshold %0d", data));
-@@ -2135,6 +2173,169 @@
+@@ -2135,6 +2173,261 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -219,6 +219,49 @@
 +    register_read(ADDRESS_WARP_STALL_CYCLES, data);
 +    if (int'(data) != expected) fail($sformatf("%s: WARP_STALL_CYCLES %0d, bench counts %0d", what, data, expected));
 +    else progress($sformatf("%s: WARP_STALL_CYCLES %0d as counted", what, data));
++  endtask
++
++  // Read WARP_STALL_CYCLES and compare it with the bench's count at the edge that loads the snapshot
++  // The bench may not reach inside the design, so it finds that edge from the
++  // port. On an idle channel the request rises at the first reg_clk edge that
++  // sees reg_req, crosses the two flops of its synchronizer at the next two
++  // core edges and loads the snapshot at the third, which therefore holds the
++  // counter as it stood after the second. The register edges come 0.3 ns
++  // after a core edge, so the order of the two clocks is never in doubt.
++  task automatic read_warp_stalls_at_snapshot(string what);
++    int request_cycle;
++    int counted;
++    int with_last_edge;
++
++    // Let the previous access's acknowledge fall on both sides
++    wait_reg_cycles(4);
++
++    // Start the read and note the core cycle of its request edge
++    read_done = 1'b0;
++    fork
++      begin
++        register_read(ADDRESS_WARP_STALL_CYCLES, read_result);
++        read_done = 1'b1;
++      end
++    join_none
++    @(posedge reg_req);
++    @(posedge reg_clk);
++    request_cycle = cycle;
++
++    // Take the bench's counts after the second core edge
++    after_core_edge();
++    after_core_edge();
++    counted = warp_stall_counted;
++    with_last_edge = warp_stall_model;
++
++    // Compare the value that the read returns
++    wait (read_done);
++    if (int'(read_result) != counted)
++      fail($sformatf("%s: WARP_STALL_CYCLES %0d from the snapshot of cycle %0d, bench counts %0d, or %0d with that edge's stall",
++                     what, read_result, request_cycle + 3, counted, with_last_edge));
++    else
++      progress($sformatf("%s: WARP_STALL_CYCLES %0d from the snapshot of cycle %0d, %0d stalled edges up to it",
++                         what, read_result, request_cycle + 3, with_last_edge));
 +  endtask
 +
 +  task automatic test_warp_stall();
@@ -330,6 +373,55 @@
 +    ready_percent = 100;
 +    wait_outstanding(0, 1000);
 +    check_warp_stalls(warp_stall_model, "after the register reset");
++
++    // Read during the stall of a single row
++    progress("reads during a stall, compared at the edge of each snapshot");
++    configure(1, 65535);
++    ready_percent = 0;
++    value = $urandom_range(0, 4000);
++    void'(send_pair(key_of(stream_epoch, value), key_of(stream_epoch, value + 1)));
++    wait_warp_stalls(1, "stall before the first read");
++    for (int i = 0; i < 4; i++) read_warp_stalls_at_snapshot($sformatf("read %0d during a stall", i));
++    ready_percent = 100;
++    wait_outstanding(0, 1000);
++
++    // Read against random traffic and a random warp_out_ready
++    progress("reads against a random warp_out_ready, compared at the edge of each snapshot");
++    configure(8, 100);
++    set_generator(1'b0, 1, 32, 3, 2, 64);
++    intake_percent = 100;
++    ready_percent = 30;
++    generator_on = 1'b1;
++    for (int i = 0; i < 6; i++) read_warp_stalls_at_snapshot($sformatf("read %0d at ready 30%%", i));
++    drain();
++    check_warp_stalls(warp_stall_model, "after the reads during stalls");
++
++    // Stall up to the carry into the upper half, and read on both sides of it
++    // The counter cannot be preloaded from the ports, so a row is refused for
++    // every cycle up to the carry, which takes most of this run's time.
++    progress("carry of WARP_STALL_CYCLES into bit 16");
++    configure(1, 65535);
++    known = warp_stall_model;
++    value = $urandom_range(0, 4000);
++    void'(send_pair(key_of(stream_epoch, value), key_of(stream_epoch, value + 1)));
++    stall_warp_row(32'hFFFF - known, $sformatf("stall of %0d cycles up to 0xFFFF", 32'hFFFF - known));
++    wait_outstanding(0, 1000);
++    check_warp_stalls(32'hFFFF, "low half full");
++    value = $urandom_range(0, 4000);
++    void'(send_pair(key_of(stream_epoch, value), key_of(stream_epoch, value + 1)));
++    stall_warp_row(1, "stall of 1 cycle onto the carry");
++    wait_outstanding(0, 1000);
++    check_warp_stalls(32'h1_0000, "after the carry");
++
++    // Read during a stall above the carry
++    value = $urandom_range(0, 4000);
++    void'(send_pair(key_of(stream_epoch, value), key_of(stream_epoch, value + 1)));
++    ready_percent = 0;
++    wait_warp_stalls(1, "stall above the carry");
++    for (int i = 0; i < 3; i++) read_warp_stalls_at_snapshot($sformatf("read %0d above the carry", i));
++    ready_percent = 100;
++    wait_outstanding(0, 1000);
++    check_warp_stalls(warp_stall_model, "after the stall above the carry");
 +    drain();
 +    check_counters_exact("warp stall");
 +  endtask
@@ -338,7 +430,7 @@
    // Test processes, one for each test so that each compiles on its own
    //--------------------------------------------------------------------------
  
-@@ -2148,6 +2349,7 @@
+@@ -2148,6 +2441,7 @@
    initial begin wait (test_started); if (test_name == "reg_reset") begin test_reg_reset(); test_finished = 1'b1; end end
    initial begin wait (test_started); if (test_name == "reset_sweep") begin test_reset_sweep(); test_finished = 1'b1; end end
    initial begin wait (test_started); if (test_name == "registers") begin test_registers(); test_finished = 1'b1; end end
@@ -346,7 +438,7 @@
  
    //--------------------------------------------------------------------------
    // Main sequence
-@@ -2196,6 +2398,8 @@
+@@ -2196,6 +2490,8 @@
      hit_count_model = 0;
      stall_low_model = 0;
      stall_high_model = 0;
@@ -355,7 +447,7 @@
      threshold_model = THRESHOLD_RESET;
      timeout_model = TIMEOUT_RESET;
      config_start.push_back(0);
-@@ -2239,7 +2443,7 @@
+@@ -2239,7 +2535,7 @@
  
      test_started = 1'b1;
      if (!(test_name inside {"workload", "latency", "backpressure", "threshold", "epochs", "ordered",

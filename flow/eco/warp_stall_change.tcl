@@ -236,7 +236,10 @@ proc driver_place {net} {
 # outputs across the die through buffers, and the old cones read the copy
 # beside them. Read at the register itself, an inverter reading a flop of
 # the south channel settled half-way to the west arm, and its wire crossed
-# the centre junction where the full route then left a violation.
+# the centre junction where the full route then left a violation. A port's
+# own net is never chosen, since every port meets logic through its buffer
+# (seven reg_addr inputs of the decode of 0x002C read their ports directly
+# otherwise).
 set moved_inputs 0
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -283,6 +286,9 @@ foreach inst $new_insts {
     set best ""
     set best_distance 0
     foreach copy $copies {
+      if {[llength [$copy getBTerms]]} {
+        continue
+      }
       set xy [driver_place $copy]
       if {$xy eq ""} {
         continue
@@ -598,6 +604,59 @@ for {set attempt 1} {$markers > 0 && $attempt <= 3} {incr attempt} {
   progress "attempt $attempt: $markers violations"
 }
 
+# Route again above M1 each net whose M1 wire runs across one of its own
+# cell pins. Such a jumper crossed the horizontal bar of an OR2x2 pin right
+# at the pin's V0, which breaks the kit's V0.M1.AUX.3 rule that the router
+# does not know. With M2 as the lowest layer, the pins are reached by vias.
+proc crosses_own_pin {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      foreach box $boxes {
+        if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] &&
+            [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [crosses_own_pin $net]} {
+    lappend crossing $net
+  }
+}
+if {[llength $crossing]} {
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+  }
+  progress "[llength $crossing] nets with an M1 wire across one of their own pins routed again above M1"
+  set_routing_layers -signal M2-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  detailed_route -output_drc $report_dir/${output}_drc.rpt -or_seed $route_seed \
+    -droute_end_iter $route_iterations -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  set left 0
+  foreach net $crossing {
+    if {[crosses_own_pin $net]} {
+      incr left
+    }
+  }
+  progress "$markers violations, $left of those nets still across a pin on M1"
+}
+
 # Write the round's figures
 set channel [open $report_dir/$output.changes.txt w]
 puts $channel "cells_removed [llength $removed]"
@@ -607,6 +666,7 @@ puts $channel "clock_leaves_added $leaves"
 puts $channel "scan_enable_buffers_added $leaves"
 puts $channel "endpoints_moved [llength $reconnections]"
 puts $channel "nets_rerouted $routed"
+puts $channel "nets_rerouted_above_m1 [llength $crossing]"
 puts $channel "routing_violations $markers"
 close $channel
 
