@@ -335,11 +335,10 @@ built.
      - The change's first round routes every signal net again, as the top's
        change on the updated kit does, and its later rounds route only the
        nets that they change.
-     - The *Release 1.1 trial* run record, sections *Routing* and *Run
-       with inputs on the nearest copy*, with the router's violation
-       counts. The first round routed every net, first with one violation
-       left and then clean. The later rounds had not ended and the routing
-       check of ``hsw_top_warp_stall`` has not run.
+     - The *Release 1.1 change* run record, section *Change stage*, with
+       the router's violation counts. The first round routed all 30,606
+       signal nets again and ended clean, and no later round was needed.
+       The routing and DRC checks of the level's sign-off passed.
    * - F2
      - From build F's stage times the change's start database exists after
        about 17,500 s. A full-route change, its final stage, the scan check,
@@ -350,8 +349,10 @@ built.
        updated kit ends, beside the frozen top's sign-off, and then runs the
        change's sign-off beside the checks that remain. The bound is seven
        hours on eight threads.
-     - Not yet covered. ``make signoff`` with the change has not run from a
-       clean clone (*Release 1.1 trial* run record, section *Not run*).
+     - Not covered. ``make signoff`` with the change has not run from a
+       clean clone. From the stage times of build F and of the change, the
+       *Release 1.1 change* run record estimates about 24,300 s, which is
+       not a measurement.
    * - F3
      - The clock leaf nearest the warp port is a split clock gate copy
        enabled by ``!warp_out_valid || warp_out_ready``, which passes no
@@ -364,12 +365,12 @@ built.
        ``core_clk`` leaf buffer of the chain flop that they follow, on the
        same parent net, with at most 16 sinks a leaf. The change stage stops
        if that leaf is gated or not on ``core_clk``.
-     - Planned: equivalence of ``hsw_top_warp_stall`` against the patched
-       synthesis (clock source and enables), and the ``warp_stall`` bench
-       run on the changed netlist in its sign-off's gate-level simulation.
-       Neither has run, since the change is not routed. The change stage
-       placed the three leaves on the parent net of an ungated ``core_clk``
-       leaf (*Release 1.1 trial* run record).
+     - The level's sign-off: equivalence of ``hsw_top_warp_stall`` with
+       the patched synthesis, and the ``warp_stall`` bench run on the
+       changed netlist in its gate-level simulation, which compares the
+       counter with the bench's own count. Both passed (*Release 1.1
+       change* run record). The three leaves hang on the parent net of an
+       ungated ``core_clk`` leaf.
    * - F4
      - The interface's acknowledge table promised 1 or 2 cycles for any
        write to a read-only register. Every access to a core address,
@@ -390,7 +391,7 @@ built.
      - low
      - The change writes its own chain report, with the new flops after the
        chain flop that they follow, and its scan check reads it.
-     - Planned: ``make check-scan-warp-stall``, and
-       ``make check-scan-warp-stall-frozen-report``, which runs the same
-       check on the frozen report and must see it fail. Neither has run,
-       since the change has no final netlist yet.
+     - ``make check-scan-warp-stall`` passed through all 21 chains on the
+       change's report, and ``make check-scan-warp-stall-frozen-report``
+       failed on the frozen report as it must, with chain 18 holding 1,320
+       flops against 1,286 (*Release 1.1 change* run record).

@@ -28,8 +28,9 @@ Hand-off views
 original kit's views are in ``build/handoff/frozen/LEVEL`` and the updated
 kit's in ``build/handoff/eco/LEVEL``, where ``LEVEL`` is ``hsw_top`` or
 ``hsw_partition``. Release 1.1's top is in
-``build/handoff/warp_stall/hsw_top`` (see *Release 1.1*). In build F each frozen folder holds 12 files and each
-change folder 14, with the manifest beside them.
+``build/handoff/warp_stall/hsw_top`` (see *Release 1.1*). In build F each
+frozen folder holds 12 files and each change folder 14, the release 1.1
+folder included, with the manifest beside them.
 
 .. list-table:: Files of each hand-off folder (build F)
    :header-rows: 1
@@ -778,7 +779,8 @@ that change what you plan for.
 ``make handoff`` writes the views of both kits into
 ``build/handoff/frozen`` and ``build/handoff/eco``, as the *Physical-design
 flow* document describes under *Hand-off*. In build F it wrote
-all four folders, each with a sign-off verdict of PASS in its manifest.
+all four folders, each with a sign-off verdict of PASS in its manifest,
+and the folder of release 1.1 (see *Release 1.1*).
 
 Release 1.1
 ===========
@@ -791,9 +793,35 @@ order, supply feed points and the partitions are those of the updated
 kit's closure, and the partition's views are those of its change on the
 updated kit.
 
-Release 1.1 is not made yet. Its layout change does not route clean, so
-there are no views of it, and you should integrate release 1.0 until its
-sign-off passes. The run record *Release 1.1 trial* gives the state.
+Release 1.1 is signed off. You take its top from
+``build/handoff/warp_stall/hsw_top``, which ``make handoff`` writes beside
+the two closures of release 1.0. The folder holds the same 14 files as the
+updated kit's top folder, with its own manifest and a sign-off verdict of
+PASS in build F. The partition folder stays that of the updated kit's
+closure, ``build/handoff/eco/hsw_partition``, since the change leaves the
+partition as it is.
+
+.. list-table:: What changes for you from release 1.0 on the updated kit
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Register map
+     - WARP_STALL_CYCLES at 0x002C, read-only, 32 bits, wrapping, cleared
+       only by a core reset. It reads through the same snapshot path as
+       the other core counters.
+   * - ID
+     - 0x48535702, against 0x48535701
+   * - Ports, outline, pins, pin order, partitions
+     - unchanged
+   * - Scan chain ``scan_in[18]`` to ``scan_out[18]``
+     - 1,320 flops, against 1,286. The other chains are unchanged.
+   * - Timing views
+     - new Liberty and abstract views of the changed top, written one corner
+       a session
+   * - Timing at the ports and across the levels
+     - within the same limits, see the run record *Release 1.1 change*
 
 The change is one of the top alone, made on the updated kit's closure. Its
 counter's cells go into free sites of the west arm beside the register
@@ -802,10 +830,6 @@ flops on the top's third ``core_clk`` chain, ``scan_in[18]`` to
 ``scan_out[18]``, which grows from 1,286 to 1,320 flops. They are clocked
 from new leaves of the ungated ``core_clk`` tree. If your test program
 holds the chain lengths, take them from the change's own chain report.
-``make handoff`` is to write the changed top's views into
-``build/handoff/warp_stall/hsw_top``, beside the two closures of release
-1.0, with the same files as the updated kit's top folder and its own
-manifest and sign-off verdict.
 
 Estimates
 =========

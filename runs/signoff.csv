@@ -69,3 +69,21 @@ hsw_top_eco,setup_slack_ns,0.028972
 hsw_top_eco,synth_cells,25086
 hsw_top_eco,timed_endpoints,26667
 hsw_top_eco,wire_length_um,333460
+hsw_top_warp_stall,bench_intake_hits_per_cycle,2
+hsw_top_warp_stall,bench_warp_interval_cycles,16
+hsw_top_warp_stall,bench_winner_loop_cycles,11
+hsw_top_warp_stall,bench_workload_window_end_ns,9047
+hsw_top_warp_stall,bench_workload_window_start_ns,5205
+hsw_top_warp_stall,cell_area_um2,4266.05
+hsw_top_warp_stall,core_area_um2,43324.9
+hsw_top_warp_stall,die_area_um2,43324.9
+hsw_top_warp_stall,excepted_endpoints,384
+hsw_top_warp_stall,exceptions,10
+hsw_top_warp_stall,hold_slack_ns,0.011846
+hsw_top_warp_stall,max_delays_ns,1
+hsw_top_warp_stall,period_ns,1
+hsw_top_warp_stall,power_mw,246.505
+hsw_top_warp_stall,setup_slack_ns,0.026854
+hsw_top_warp_stall,synth_cells,25203
+hsw_top_warp_stall,timed_endpoints,26803
+hsw_top_warp_stall,wire_length_um,338485

@@ -8,7 +8,8 @@ applied the edits to the updated kit's closure. Its full route first left
 one violation that three kinds of mend did not clear. Once each new cell
 read the nearest buffered copy of its inputs, the full route ended with no
 violation (section *Run with inputs on the nearest copy*). The level
-``hsw_top_warp_stall`` is not signed off in this record. Every run used build F's folders (``runs/release_pass.rst``) as its
+``hsw_top_warp_stall`` is not signed off in this record. The record
+*Release 1.1 change* covers the runs that followed and signed it off. Every run used build F's folders (``runs/release_pass.rst``) as its
 start, on eight threads, the detailed router at the same count.
 
 What was run
