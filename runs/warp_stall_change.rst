@@ -28,8 +28,10 @@ What was run
    make check-level-report-warp-stall
    make handoff-warp_stall-hsw_top
 
-   # another draw of the deck's windows, for review
+   # other draws of the deck's windows, for review
    signoff run signoff/hsw_top_warp_stall.toml --only drc --seed 2 -j 5 --out OUT
+   signoff run signoff/hsw_top_warp_stall.toml --only drc --seed 3 -j 7 --out OUT
+   signoff run signoff/hsw_top_warp_stall.toml --only drc --seed 4 -j 7 --out OUT
 
 ``make signoff-release-1.1`` was stopped once both scan checks had passed,
 and the two sign-off runs above took the place of the one that it starts,
@@ -314,10 +316,12 @@ What failed or went unchecked
   4,980 s in build F), the top's change on the updated kit (3,410 s, one
   full route for one slew violation) and this change (4,186 s).
 * The deck runs on 92 of the die's 456 windows. Two draws found the one
-  V0.M1.AUX.3 marker, which is now cleared. 24 nets of the change, 48 of
-  the start database and 33 of release 1.0's top still run an M1 wire
-  across one of their own pins. Whether any of those outside the drawn
-  windows breaks the rule is not known.
+  V0.M1.AUX.3 marker of commit ``76c91da``'s database, which the change
+  stage now clears. On the signed-off database, the draws of seeds 2, 3
+  and 4 passed the deck too. How far the four draws overlap was not read.
+  24 nets of the change, 48 of the start database and 33 of release 1.0's
+  top still run an M1 wire across one of their own pins. Whether any of
+  those outside the drawn windows breaks the rule is not known.
 * The wrap of WARP_STALL_CYCLES from 0xFFFFFFFF to 0 is not simulated, and
   a counter that saturates passes the bench (*Sunlight-HSW verification
   plan*).
