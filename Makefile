@@ -186,13 +186,15 @@ views-%: final-%
 	$(call run_stage,$*,6_views_fast,$(call views_inputs,$*),$(BUILD)/$*/views/$*_fast.lib,\
 	  VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl)
 
-# Sign-off of both closures and of release 1.1. The frozen partition's
-# sign-off and its change on the updated kit run beside the frozen top's
-# build, which needs only the partition's views and layout. The frozen
-# top's sign-off runs beside the top's change, and release 1.1's change
-# starts as soon as that change ends. Its sign-off then runs beside the
-# checks that remain. Every step runs even after a failure, and the target
-# fails at the end if any did.
+# Sign-off of both closures and of release 1.1. The four-state simulations
+# of both releases' sources run first, and a failure there ends the target
+# at once, since no layout of such sources can be signed off. The frozen
+# partition's sign-off and its change on the updated kit then run beside
+# the frozen top's build, which needs only the partition's views and
+# layout. The frozen top's sign-off runs beside the top's change, and
+# release 1.1's change starts as soon as that change ends. Its sign-off then
+# runs beside the checks that remain. Every layout step runs even after a
+# failure, and the target fails at the end if any did.
 SIGNOFF_REMAINING := check-flat-timing check-level-report check-abstract signoff-eco-hsw_top check-flat-timing-eco \
   check-level-report-eco
 
@@ -200,6 +202,9 @@ SIGNOFF_REMAINING := check-flat-timing check-level-report check-abstract signoff
 signoff:
 	@failed=""; \
 	start=$$(date +%s); \
+	echo "signoff: four-state simulation of both releases"; \
+	$(MAKE) --no-print-directory -k check-fourstate check-fourstate-warp-stall \
+	  || { echo "signoff: failed: check-fourstate-or-check-fourstate-warp-stall"; exit 1; }; \
 	echo "signoff: the partition's sign-off and change beside the top's build"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-hsw_partition signoff-eco-hsw_partition gds-hsw_top \
 	  || failed="$$failed signoff-hsw_partition-or-signoff-eco-hsw_partition-or-gds-hsw_top"; \
@@ -251,14 +256,15 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # Continuous integration: sources, bench and mutants of both levels, the
-# partition through placement, the constraints of both levels, and the
-# patched sources and bench of release 1.1
-.PHONY: ci ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall
+# partition through placement, the constraints of both levels, the patched
+# sources and bench of release 1.1, and the four-state simulation of both
+# releases
+.PHONY: ci ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall ci-fourstate
 CI_JOBS ?= 4
 
 ci:
-	$(MAKE) -j 4 --output-sync=line ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=line ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall ci-fourstate
+	@echo "ci: 6 passed, 0 failed"
 
 ci-bench-hsw_partition:
 	$(SIGNOFF) run signoff/hsw_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_partition.ci
@@ -276,6 +282,9 @@ ci-top:
 ci-warp-stall:
 	$(MAKE) kit-update warp-stall-source
 	$(SIGNOFF) run signoff/hsw_top_warp_stall.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_top_warp_stall.ci
+
+ci-fourstate:
+	$(MAKE) check-fourstate check-fourstate-warp-stall
 
 # Protocol models
 -include model/model.mk
