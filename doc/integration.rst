@@ -494,8 +494,8 @@ ports under *Resets*.
      - 64 ``core_clk`` cycles
      - ``u_core_reset_sync``
      - Falls no later than the fourth rising edge after the pin falls, rises
-       at the fourth rising edge after the first edge that samples the pin
-       high
+       at the third rising edge after the first edge that samples the pin
+       high, so the logic behind it runs from the fourth
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - ``u_reg_reset_sync``

@@ -223,9 +223,13 @@ the next, your epochs must keep two rules:
 * an epoch never goes backwards in serial (mod 8) order,
 * an epoch is never more than three ahead of the epoch of the hit before it.
 
+A core reset starts the rules afresh, so the first hit after it may carry
+any epoch.
+
 If you break these rules, the block does not hang, but the order of warps is
-then not guaranteed. A hit whose epoch is behind its predecessor ranks as the
-youngest and waits until the base epoch has walked round to it.
+then not guaranteed. A hit whose epoch is behind its predecessor still ranks
+by (epoch - B) mod 8, and one whose rank is above 3 waits at the FIFO head
+until B has walked round to it.
 
 Warp port
 =========
@@ -293,6 +297,8 @@ The register port runs on ``reg_clk``. You raise ``reg_req`` with
 ``reg_rdata`` is valid in that cycle, and for a write it is 0. If
 ``reg_req`` is high in the cycle after ``reg_ack``, the block treats it as a
 new access, so drop ``reg_req`` in that cycle unless you start another access.
+While ``reg_req`` is low, the block ignores ``reg_write``, ``reg_addr`` and
+``reg_wdata``.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +312,9 @@ new access, so drop ``reg_req`` in that cycle unless you start another access.
        ``reg_req`` high
    * - Read or write of a core register, 0x0010 to 0x0028 in release 1.0
        and 0x0010 to 0x002C in release 1.1
-     - About 4 to 6 ``reg_clk`` cycles after that edge while the core is
-       active, depending on the phase between the clocks. Held while the
+     - 4 ``reg_clk`` cycles after that edge while the register domain sees
+       the core active, and 5 when the access starts in the cycle right
+       after the acknowledge of another core-register access. Held while the
        register domain sees the core in reset, as described under resets.
 
 Every core register is read-only, but a write to one still goes through the
@@ -755,7 +762,10 @@ Resets
 ======
 
 Each reset is asserted asynchronously at its pin and synchronized inside the
-block. Both clocks must run while either reset is low.
+block. Both clocks must run while either reset is low. A release takes effect
+once the pin has been sampled high at three edges. The logic then runs from
+the fourth, even if the pin falls again in between, and a fall before the
+third edge continues the reset.
 
 .. list-table::
    :header-rows: 1
@@ -808,12 +818,14 @@ the release, a write included, is acknowledged once the register domain sees
 the core active, which is a few ``reg_clk`` cycles later.
 
 After ``reg_rst_n`` rises, an access that you start in the first cycle is held
-until the register domain's synchronizer releases, four ``reg_clk`` edges
-after the release, and is then acknowledged with its usual timing.
+until the register domain's synchronizer releases. The synchronized reset
+rises at the third rising edge after the first edge that samples the pin high,
+so the logic behind it runs from the fourth, and the access is then
+acknowledged with its usual timing.
 THRESHOLD reads 32, TIMEOUT reads 1024, and CONFIG_STATUS reads 1 until the
 core has the reset values.
 
 The synchronized reset of each domain falls no later than the fourth rising
-edge of its clock after the pin falls, and it rises at the fourth rising edge
-after the first edge that samples the pin high. ``test_mode`` holds both
-synchronized resets inactive.
+edge of its clock after the pin falls, and it rises at the third rising edge
+after the first edge that samples the pin high, so the logic behind it runs
+from the fourth. ``test_mode`` holds both synchronized resets inactive.

@@ -259,8 +259,9 @@ equal, and the full key is the identity of a warp.
 The source must keep two epoch rules along its stream, taken hit 0 then
 hit 1, transfer after transfer. An epoch never goes backwards in serial
 (mod 8) order, and it is never more than three epochs ahead of the hit before
-it. A source that breaks these rules does not hang the block, but warp order
-is then not guaranteed.
+it. A core reset starts the rules afresh, so the first hit after it may carry
+any epoch. A source that breaks these rules does not hang the block, but warp
+order is then not guaranteed.
 
 Intake and dispatch
 ===================
@@ -461,10 +462,12 @@ The top launches a warp in a cycle in which all of these hold:
        waits for B.
 
 When more than one condition holds, the reason recorded is the first in the
-table. The wait counter counts core cycles while a candidate exists. It
-restarts at every launch and stays at zero while there is no candidate. Note
-that the wait belongs to the block, not to a key. A lesser key that becomes
-the candidate keeps the wait that is already running.
+table. The wait counter is 0 in the cycle after a launch and in every cycle
+after one without a candidate, and rises by one in each cycle with a
+candidate. While a candidate exists, a launch by timeout therefore comes
+TIMEOUT + 1 cycles after the previous launch, and no sooner than 11. Note that
+the wait belongs to the block, not to a key. A lesser key that becomes the
+candidate keeps the wait that is already running.
 
 The warp size n is the smaller of the summed count and 32. At a launch, the
 live count of the key's epoch falls by n, the warp takes the next warp slot
@@ -706,9 +709,10 @@ Resets
 
 Each clock domain has its own ``hsw_reset_sync`` at the top. Its output falls
 no later than the fourth rising edge after the pin falls, and it rises at the
-fourth rising edge after the first edge that samples the pin high. The two
-plain flops after the asynchronous-clear pair make both the assertion and the
-release synchronous, so the reset nets are timed as ordinary paths. In
+third rising edge after the first edge that samples the pin high, so the
+logic behind it runs from the fourth. The two plain flops after the
+asynchronous-clear pair make both the assertion and the release synchronous,
+so the reset nets are timed as ordinary paths. In
 ``shift`` mode, ``test_mode`` holds both synchronized resets inactive.
 
 The core reset reaches each partition through a top register and the
