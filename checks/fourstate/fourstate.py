@@ -11,7 +11,13 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 BENCH = ROOT / "checks" / "fourstate" / "hsw_fourstate_tb.sv"
-MACRO_MODELS = ["fakeram_32x46.v", "fakeregfile_128x64.v", "fakeregfile_64x64.v", "ICGx1_ASAP7_75t_L.v"]
+MACRO_MODELS = ["fakeram_32x46.v", "fakeregfile_128x64.v", "fakeregfile_64x64.v"]
+
+# Simulate the clock gates with this check's own model, which passes no edge
+# while its enable is unknown. The model in tb/macros lets such an edge
+# through and clears a register that silicon can leave at its power-up value.
+CLOCK_GATE_MODEL = ROOT / "checks" / "fourstate" / "ICGx1_ASAP7_75t_L.v"
+
 COMPILE_SECONDS = 300
 RUN_SECONDS = 900
 
@@ -56,11 +62,13 @@ for entry in options.replace:
     sources[sources.index(target)] = pathlib.Path(replacement).resolve()
     progress(f"simulating {replacement} in place of {original}")
 sources += [ROOT / "tb" / "macros" / name for name in MACRO_MODELS]
+sources.append(CLOCK_GATE_MODEL)
 sources.append(BENCH)
 missing = [str(path) for path in sources if not path.is_file()]
 if missing:
     fail("missing sources: " + " ".join(missing))
-progress(f"{len(design['files'])} RTL files from {options.design}, {len(MACRO_MODELS)} macro models")
+progress(f"{len(design['files'])} RTL files from {options.design}, {len(MACRO_MODELS)} macro models "
+         f"and the check's clock gate model")
 
 # Compile. Icarus reports each always_comb that reads part of a packed
 # array as sensitive to the whole array; those notes are kept in the log only.

@@ -1,6 +1,6 @@
 --- a/checks/fourstate/fourstate.py
 +++ b/checks/fourstate/fourstate.py
-@@ -9,8 +9,12 @@
+@@ -9,14 +9,18 @@
  import subprocess
  import sys
  
@@ -12,18 +12,25 @@
 +ROOT = pathlib.Path.cwd()
 +COPY = pathlib.Path(__file__).resolve().parents[2]
 +BENCH = COPY / "checks" / "fourstate" / "hsw_fourstate_tb.sv"
- MACRO_MODELS = ["fakeram_32x46.v", "fakeregfile_128x64.v", "fakeregfile_64x64.v", "ICGx1_ASAP7_75t_L.v"]
+ MACRO_MODELS = ["fakeram_32x46.v", "fakeregfile_128x64.v", "fakeregfile_64x64.v"]
+ 
+ # Simulate the clock gates with this check's own model, which passes no edge
+ # while its enable is unknown. The model in tb/macros lets such an edge
+ # through and clears a register that silicon can leave at its power-up value.
+-CLOCK_GATE_MODEL = ROOT / "checks" / "fourstate" / "ICGx1_ASAP7_75t_L.v"
++CLOCK_GATE_MODEL = COPY / "checks" / "fourstate" / "ICGx1_ASAP7_75t_L.v"
+ 
  COMPILE_SECONDS = 300
  RUN_SECONDS = 900
-@@ -55,7 +59,7 @@
+@@ -61,7 +65,7 @@
          fail(f"--replace {entry}: {original} is not an RTL file of {options.design}")
      sources[sources.index(target)] = pathlib.Path(replacement).resolve()
      progress(f"simulating {replacement} in place of {original}")
 -sources += [ROOT / "tb" / "macros" / name for name in MACRO_MODELS]
 +sources += [COPY / "tb" / "macros" / name for name in MACRO_MODELS]
+ sources.append(CLOCK_GATE_MODEL)
  sources.append(BENCH)
  missing = [str(path) for path in sources if not path.is_file()]
- if missing:
 --- a/checks/fourstate/hsw_fourstate_tb.sv
 +++ b/checks/fourstate/hsw_fourstate_tb.sv
 @@ -8,7 +8,7 @@
