@@ -196,6 +196,108 @@ Known limits of the bench
   above only, and the top reads no root between a launch and the roots that
   follow its extraction.
 
+Four-state simulation after reset
+=================================
+
+The bench above runs in Verilator, which has no unknown value. A second,
+short simulation in Icarus Verilog 13 checks that no control output of the
+top is unknown once a reset has acted. It simulates the top's RTL with the
+SRAM models of the bench and a clock gate model of its own. Every input of
+the top is held at a known value from time 0, and every register starts
+unknown. You run it for each release with::
+
+    make check-fourstate
+    make check-fourstate-warp-stall
+
+The second target runs the patched copy of the check on release 1.1's
+sources. ``make signoff`` runs both before any layout step and stops at
+once if either fails, and CI runs both in ``make ci-fourstate``.
+
+The simulation holds both resets low, the core's for 64 cycles and the
+register domain's for 8, and then runs 300 idle cycles. It reads ID and
+HIT_COUNT, sends hits until a warp leaves at the reset THRESHOLD, and sends
+more at a THRESHOLD of 4 while the warp port stalls. It then resets the
+core alone for 64 cycles in mid-traffic and the register domain alone for
+8 cycles. Release 1.1's copy also reads WARP_STALL_CYCLES before and after
+20 stalled cycles and after the core reset.
+
+From the sixth edge after a reset pin falls, the check samples the outputs
+in the middle of every cycle of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Rule
+   * - ``hit_in_ready``, ``warp_out_valid``
+     - Never unknown, and low while the core reset is in effect
+   * - ``warp_out_header[29:25]``
+     - Never unknown
+   * - ``reg_ack``
+     - Never unknown, and low while the register reset is in effect
+
+The simulation also fails when the hits of a phase have not all left
+within 2,000 cycles, or when a register read returns an unexpected value.
+
+Clock gates in the four-state simulation
+----------------------------------------
+
+In simulation a clock that changes from 0 to x counts as a rising edge. The
+bench's clock gate model gives such an edge while its latched enable is
+unknown, which in the first reset cycles clears a register that is reset
+only through its gate. Silicon can leave that register at its power-up
+value. The check's own model therefore passes no edge while the latched
+enable is unknown. A register that must be loaded during reset then stays
+unknown unless its gate opens in reset.
+
+Results and probes
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Run
+     - Clock gate model
+     - Result
+   * - Release 1.0 and release 1.1 sources, ``make check-fourstate`` and
+       ``make check-fourstate-warp-stall`` at commit ``d2e6a43``
+     - the check's own
+     - both ``FOURSTATE PASS``
+   * - ``warp_out_valid`` reset to x, in a scratch copy, through
+       ``make signoff``
+     - the bench's
+     - both fail (``warp_out_valid`` unknown in 129 cycles), and
+       ``make signoff`` stops with exit status 2 before any layout step
+   * - The header register's gate enable without its reset term
+     - the bench's
+     - passes
+   * - The same
+     - the check's own
+     - fails (``warp_out_header[29:25]`` unknown in 455 cycles, 485 in
+       release 1.1)
+   * - The gate enable of a tournament node without its reset term
+     - the check's own
+     - fails (no warp ever leaves), where the bench's model passes
+
+Known limits of the four-state simulation
+-----------------------------------------
+
+* Treating an unknown enable as closed is pessimistic for a register that
+  is reset through its gate, but optimistic for a register that should hold
+  its value while its enable is unknown. Silicon could load such a register,
+  and the model keeps its old value.
+* The sign-off bench still simulates the clock gates with the bench's
+  model, so a register reset only through its gate passes there.
+* A tournament tree whose ``level1_dirty`` flops lose their reset passes.
+  The node's own reset term clocks the node in reset, and in the first
+  cycle after reset an unknown dirty bit can only reload empty children,
+  which gives the same value. The mutant is judged equivalent, not proven.
+* Only the four outputs in the table are checked. ``warp_out_data``,
+  ``reg_rdata`` and the header's other bits are free while they are not
+  valid, so they are not checked.
+
 Release 1.1
 ===========
 
