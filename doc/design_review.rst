@@ -349,7 +349,7 @@ built.
        updated kit ends, beside the frozen top's sign-off, and then runs the
        change's sign-off beside the checks that remain. The bound is seven
        hours on eight threads.
-     - Not covered. ``make signoff`` with the change has not run from a
+     - Not covered. ``make signoff`` with the change has not ended in a
        clean clone. From the stage times of build F and of the change, the
        *Release 1.1 change* run record estimates about 24,300 s, which is
        not a measurement.
