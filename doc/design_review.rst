@@ -349,10 +349,10 @@ built.
        updated kit ends, beside the frozen top's sign-off, and then runs the
        change's sign-off beside the checks that remain. The bound is seven
        hours on eight threads.
-     - Not covered. ``make signoff`` with the change has not ended in a
-       clean clone. From the stage times of build F and of the change, the
-       *Release 1.1 change* run record estimates about 24,300 s, which is
-       not a measurement.
+     - Covered. ``make signoff`` from a clean clone of commit ``877710d``
+       (build G) passed every level and check of both closures and of
+       release 1.1 in 23,832 s on eight threads, 1,368 s under the bound.
+       Release 1.1's change stage bounds it at 5,173 s.
    * - F3
      - The clock leaf nearest the warp port is a split clock gate copy
        enabled by ``!warp_out_valid || warp_out_ready``, which passes no

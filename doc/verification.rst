@@ -294,6 +294,10 @@ Known limits of the four-state simulation
   The node's own reset term clocks the node in reset, and in the first
   cycle after reset an unknown dirty bit can only reload empty children,
   which gives the same value. The mutant is judged equivalent, not proven.
+* A ``warp_out_valid`` that holds its value in reset, instead of taking
+  0, passes. The flop is known from the first checked cycle, most likely
+  because an ``if`` on a reset that is still unknown takes its ``else``
+  branch in simulation. This was not traced.
 * Only the four outputs in the table are checked. ``warp_out_data``,
   ``reg_rdata`` and the header's other bits are free while they are not
   valid, so they are not checked.
