@@ -202,7 +202,7 @@ the kit update. Positions are the pin centres, along the edge named.
      - M7
      - 1
      - x = 0.976
-     - ``core_clk``, a pin of 0.064 x 0.256 um at the south-west corner
+     - ``core_clk``, a pin of 0.032 x 0.256 um at the south-west corner
    * - South
      - M5
      - 290

@@ -30,9 +30,11 @@ proc pin_stretch {edge start end names} {
 
 # Core clock at the south-west corner, on M7, where the trunk starts
 # The trunk runs north-east over the south-west partition on M7, which the
-# partition leaves free, so the pin takes the same layer.
+# partition leaves free, so the pin takes the same layer. The pin is one
+# track wide, 32 nm: the kit forbids an M7 shape whose width is an even
+# multiple of that minimum (rule M7.W.3).
 set clock_pin_x [expr {0.016 + 0.064 * 15}]
-place_pin -pin_name core_clk -layer M7 -location [list $clock_pin_x 0] -pin_size {0.064 0.256} -force_to_die_boundary
+place_pin -pin_name core_clk -layer M7 -location [list $clock_pin_x 0] -pin_size {0.032 0.256} -force_to_die_boundary
 progress [format "core_clk at %.3f um on the south edge" $clock_pin_x]
 
 # Intake on the south edge, across the south arm, in bit order from west to east
