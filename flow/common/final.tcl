@@ -19,6 +19,73 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Lengthen the grid's M3 via pads
+# The stacks from the M2 rails to the M5 straps leave M3 pads 34 nm tall.
+# The kit counts an edge of up to 36 nm as a tip, which must stay 25 nm
+# from the side of another shape, but the technology LEF gives the router
+# only 18 nm, and it leaves signal wires on the next track 21 nm from the
+# pads' ends. A patch on the supply net makes each such pad 38 nm tall, so
+# that its ends count as sides, for which 18 nm is enough. The patch grows
+# a pad by 2 nm above and below, where the router keeps more room than
+# that, and the kit rules deck checks the result on every level.
+set block [ord::get_db_block]
+set m3 [[ord::get_db_tech] findLayer M3]
+# Lengths in database units, which are nanometres here
+set tip_length 36
+set pad_height 38
+set lengthened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+
+    # Collect the M3 boxes of each via stack, and the patches already made
+    set pads [dict create]
+    set patches [dict create]
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[$sbox getTechLayer] eq $m3} {
+          dict set patches "[$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]" 1
+        }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M3"} {
+          continue
+        }
+        set pad [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {[dict exists $pads "$x $y"]} {
+          lassign [dict get $pads "$x $y"] x1 y1 x2 y2
+          lassign $pad a1 b1 a2 b2
+          set pad [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+        }
+        dict set pads "$x $y" $pad
+      }
+    }
+
+    # Patch each pad whose ends are tips
+    dict for {location pad} $pads {
+      lassign $pad x1 y1 x2 y2
+      set height [expr {$y2 - $y1}]
+      if {$height > $tip_length} {
+        continue
+      }
+      set below [expr {($pad_height - $height) / 2}]
+      set above [expr {$pad_height - $height - $below}]
+      set patch [list $x1 [expr {$y1 - $below}] $x2 [expr {$y2 + $above}]]
+      if {[dict exists $patches $patch]} {
+        continue
+      }
+      odb::dbSBox_create $swire $m3 {*}$patch STRIPE
+      incr lengthened
+    }
+  }
+}
+progress "$lengthened M3 via pads of the grid lengthened to $pad_height nm"
+
 # Database, netlist without physical cells, and DEF, all before extraction
 set physical_cells {}
 foreach pattern [concat $fill_cells $tap_cell] {
