@@ -257,14 +257,15 @@ clean-%:
 
 # Continuous integration: sources, bench and mutants of both levels, the
 # partition through placement, the constraints of both levels, the patched
-# sources and bench of release 1.1, and the four-state simulation of both
-# releases
-.PHONY: ci ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall ci-fourstate
+# sources and bench of release 1.1, the four-state simulation of both
+# releases, and the kit rules deck on faulty and clean layouts
+.PHONY: ci ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall ci-fourstate ci-kit-rules
 CI_JOBS ?= 4
 
 ci:
-	$(MAKE) -j 4 --output-sync=line ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall ci-fourstate
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=line ci-bench-hsw_partition ci-bench-hsw_top ci-flow ci-top ci-warp-stall ci-fourstate \
+	  ci-kit-rules
+	@echo "ci: 7 passed, 0 failed"
 
 ci-bench-hsw_partition:
 	$(SIGNOFF) run signoff/hsw_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/hsw_partition.ci
@@ -285,6 +286,9 @@ ci-warp-stall:
 
 ci-fourstate:
 	$(MAKE) check-fourstate check-fourstate-warp-stall
+
+ci-kit-rules:
+	$(MAKE) check-kit-rules-test
 
 # Protocol models
 -include model/model.mk

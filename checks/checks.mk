@@ -88,3 +88,20 @@ check-rtl-equivalence:
 # Every check of the project's own
 .PHONY: checks
 checks: check-fourstate check-scan check-flat-timing check-level-report
+
+# Kit rules beyond the stock deck on faulty and clean layouts
+.PHONY: check-kit-rules-test check-kit-rules check-kit-rules-m1
+check-kit-rules-test:
+	$(PYTHON) checks/drc/kit_rules_test.py --build $(CHECK_BUILD)/kit_rules_test
+
+# Kit rules beyond the stock deck on one level's GDS, which sign-off also
+# runs; the M1 gaps are counted only
+KIT_RULES_LEVEL ?= hsw_top
+KIT_RULES_TOP ?= $(if $(findstring hsw_top,$(KIT_RULES_LEVEL)),hsw_top,hsw_partition)
+check-kit-rules:
+	$(PYTHON) checks/drc/kit_rules.py --gds $(BUILD)/$(KIT_RULES_LEVEL)/6_final.gds --top $(KIT_RULES_TOP) \
+	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/kit_rules/$(KIT_RULES_LEVEL)
+
+check-kit-rules-m1:
+	$(PYTHON) checks/drc/kit_rules.py --gds $(BUILD)/$(KIT_RULES_LEVEL)/6_final.gds --top $(KIT_RULES_TOP) \
+	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/kit_rules_m1/$(KIT_RULES_LEVEL) --with-m1 --count

@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# Kit rules that the stock deck misses or reads only in sampled windows,
+# over the whole die
+[decks]
+own = ["checks/drc/kit_rules.drc"]

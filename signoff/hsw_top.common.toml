@@ -270,3 +270,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in at the floorplan and its five chains stitched by location after global placement; the RTL ties their outputs low"
+
+# Kit rules that the stock deck misses or reads only in sampled windows,
+# over the whole die
+[decks]
+own = ["checks/drc/kit_rules.drc"]
