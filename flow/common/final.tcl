@@ -19,31 +19,94 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Lengthen the grid's M3 via pads
+# Lengthen the grid's M3 via pads beside signal wires
 # The stacks from the M2 rails to the M5 straps leave M3 pads 34 nm tall.
 # The kit counts an edge of up to 36 nm as a tip, which must stay 25 nm
 # from the side of another shape, but the technology LEF gives the router
 # only 18 nm, and it leaves signal wires on the next track 21 nm from the
-# pads' ends. A patch on the supply net makes each such pad 38 nm tall, so
+# pads' ends. A patch on the supply net makes each such pad 37 nm tall, so
 # that its ends count as sides, for which 18 nm is enough. The patch grows
-# a pad by 2 nm above and below, where the router keeps more room than
-# that, and the kit rules deck checks the result on every level.
+# a pad by 1 or 2 nm above and below, or by 3 nm on one side, and keeps
+# 32 nm to any signal wire ahead of it, more than the 31 nm end-of-line
+# keepout of the technology LEF; a pad with no such room is left as it is.
+# Lengths are in database units, which are nanometres here.
 set block [ord::get_db_block]
 set m3 [[ord::get_db_tech] findLayer M3]
-# Lengths in database units, which are nanometres here
 set tip_length 36
-set pad_height 38
+set pad_height 37
+set tip_to_side 25
+set keepout 32
+set corner 20
+set bucket 1000
+
+# Index the M3 shapes of the signal nets by 1 um buckets
+proc add_shape {x1 y1 x2 y2} {
+  global bucket signal_shapes
+  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+    for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+      dict lappend signal_shapes "$bx $by" [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+set signal_shapes [dict create]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        if {[$shape getTechLayer] eq $m3} {
+          add_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m3} {
+          add_shape [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+      }
+    }
+  }
+}
+
+# Signal shapes near a box
+proc shapes_near {x1 y1 x2 y2 reach} {
+  global bucket signal_shapes
+  set found {}
+  for {set bx [expr {($x1 - $reach) / $bucket}]} {$bx <= ($x2 + $reach) / $bucket} {incr bx} {
+    for {set by [expr {($y1 - $reach) / $bucket}]} {$by <= ($y2 + $reach) / $bucket} {incr by} {
+      if {[dict exists $signal_shapes "$bx $by"]} {
+        lappend found {*}[dict get $signal_shapes "$bx $by"]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set lengthened 0
+set left 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
 
     # Collect the M3 boxes of each via stack, and the patches already made
     set pads [dict create]
-    set patches [dict create]
+    set patches {}
     foreach sbox [$swire getWires] {
       if {![$sbox isVia]} {
         if {[$sbox getTechLayer] eq $m3} {
-          dict set patches "[$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]" 1
+          lappend patches [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
         continue
       }
@@ -53,7 +116,7 @@ foreach net_name {VDD VSS} {
       }
       lassign [$sbox getViaXY] x y
       foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M3"} {
+        if {[$box getTechLayer] ne $m3} {
           continue
         }
         set pad [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
@@ -66,25 +129,67 @@ foreach net_name {VDD VSS} {
       }
     }
 
-    # Patch each pad whose ends are tips
     dict for {location pad} $pads {
       lassign $pad x1 y1 x2 y2
+
+      # Take in a patch made by an earlier run
+      foreach patch $patches {
+        lassign $patch a1 b1 a2 b2
+        if {$a1 == $x1 && $a2 == $x2 && $b1 <= $y1 && $b2 >= $y2} {
+          set y1 $b1
+          set y2 $b2
+        }
+      }
       set height [expr {$y2 - $y1}]
       if {$height > $tip_length} {
         continue
       }
-      set below [expr {($pad_height - $height) / 2}]
-      set above [expr {$pad_height - $height - $below}]
-      set patch [list $x1 [expr {$y1 - $below}] $x2 [expr {$y2 + $above}]]
-      if {[dict exists $patches $patch]} {
+
+      # Find a signal wire beside an end, and the room above and below
+      set beside 0
+      set above 1000000
+      set below 1000000
+      foreach shape [shapes_near $x1 $y1 $x2 $y2 [expr {$keepout + $tip_length}]] {
+        lassign $shape a1 b1 a2 b2
+        if {$b1 < $y2 && $b2 > $y1} {
+          if {($a2 <= $x1 && $x1 - $a2 < $tip_to_side) || ($a1 >= $x2 && $a1 - $x2 < $tip_to_side)} {
+            set beside 1
+          }
+          continue
+        }
+        if {$a2 <= $x1 - $corner || $a1 >= $x2 + $corner} {
+          continue
+        }
+        if {$b1 >= $y2} {
+          set above [expr {min($above, $b1 - $y2)}]
+        } else {
+          set below [expr {min($below, $y1 - $b2)}]
+        }
+      }
+      if {!$beside} {
         continue
       }
-      odb::dbSBox_create $swire $m3 {*}$patch STRIPE
+
+      # Grow the pad where the room allows
+      set growth [expr {$pad_height - $height}]
+      set chosen ""
+      foreach down [list [expr {$growth / 2}] [expr {$growth - $growth / 2}] 0 $growth] {
+        set up [expr {$growth - $down}]
+        if {($down == 0 || $below - $down >= $keepout) && ($up == 0 || $above - $up >= $keepout)} {
+          set chosen $down
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        incr left
+        continue
+      }
+      odb::dbSBox_create $swire $m3 $x1 [expr {$y1 - $chosen}] $x2 [expr {$y2 + $growth - $chosen}] STRIPE
       incr lengthened
     }
   }
 }
-progress "$lengthened M3 via pads of the grid lengthened to $pad_height nm"
+progress "$lengthened M3 via pads of the grid lengthened to $pad_height nm, $left left without room"
 
 # Database, netlist without physical cells, and DEF, all before extraction
 set physical_cells {}
