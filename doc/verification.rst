@@ -302,6 +302,151 @@ Known limits of the four-state simulation
   ``reg_rdata`` and the header's other bits are free while they are not
   valid, so they are not checked.
 
+Kit rules beyond the stock deck
+===============================
+
+Sign-off's ``drc`` check runs the flow's KLayout deck for ASAP7. On a die
+of more than 36 windows of 10 um it reads only a sample of the windows, 36
+or a fifth of them, and ``--seed`` draws others. The flow's deck also
+misses two kinds of fault. Its tip rules on M1 to M3 and its tip-to-side
+rules on M8 and M9 keep only gaps that touch no edge of the other length,
+so they drop the gaps that the rules are about. Its width rules on M4 to
+M7 read only shapes shorter than 641 nm along the routing direction. On a
+test layout with one fault of each kind below, the flow's deck found none
+of the faults on M1 to M7 and neither tip-to-side fault on M8 and M9.
+
+The project's kit rules deck, ``checks/drc/kit_rules.drc``, checks these
+rules of the ASAP7 design rule manual over the whole die. A tip is an edge
+of up to 36 nm on M1 to M3 and of under 80 nm on M8 and M9, and a side is
+any longer edge. The deck measures gaps between facing edges of merged
+shapes, drawn and pin shapes alike.
+
+.. list-table:: Rules of the kit rules deck
+   :header-rows: 1
+   :widths: 18 16 14 52
+
+   * - Rule
+     - Layers
+     - Limit
+     - Measured between
+   * - S.2
+     - M1, M2, M3
+     - 25 nm
+     - a tip and a side
+   * - S.3
+     - M1, M2, M3
+     - 27 nm
+     - two tips of 24 to 36 nm
+   * - S.4
+     - M1, M2, M3
+     - 31 nm
+     - two tips under 24 nm
+   * - S.5
+     - M1, M2, M3
+     - 31 nm
+     - a tip under 24 nm and a tip of 24 to 36 nm
+   * - W.3
+     - M4, M5, M6, M7
+     - no even multiple of 24 nm (M4, M5) or 32 nm (M6, M7)
+     - the two sides of one shape across its routing direction, at any length
+   * - S.2
+     - M8, M9
+     - 43 nm
+     - a tip and a side
+   * - S.3
+     - M8, M9
+     - 46 nm
+     - two tips
+
+Sign-off runs the deck at every level through ``decks.own``, and each
+marker fails the level as an item ``own/kit_rules/RULE``. M1 is left out
+there. On build H's partition, 8,026 of the 8,221 gaps on M1 lie within
+30 nm of a V1 cut, where the router's vias land on the kit's cell pins,
+and sign-off already counts that layer's tip rules among those that the
+kit's own blocks break. You run the deck on a level's GDS, or count
+the M1 gaps as well, with::
+
+    make check-kit-rules KIT_RULES_LEVEL=hsw_top
+    make check-kit-rules-m1 KIT_RULES_LEVEL=hsw_partition
+
+``make check-kit-rules-test`` writes a faulty and a clean layout and runs
+the deck on both, with M1 and without it. The faulty layout holds 21
+faults in the 20 rules, M7.W.3 on a short and a long wire, and each must be
+marked once. Nothing may be marked on the clean layout, whose gaps and widths sit just inside the limits and whose wires run
+side by side at the least spacing. The short M7 wire is drawn as a pin. CI
+runs this test as ``make ci-kit-rules``.
+
+Probes of the kit rules deck
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change to a copy of the deck
+     - Result of ``make check-kit-rules-test``
+   * - Tip-to-side limit on M1 to M3 of 20 nm instead of 25 nm
+     - fails, 5 errors (M1.S.2, M2.S.2, M3.S.2 unmarked)
+   * - Odd multiples of the minimum width marked instead of even ones
+     - fails, 16 errors (faults unmarked, clean widths marked)
+
+Results of the kit rules deck
+-----------------------------
+
+The deck first ran on build H's routed partition (``5_2_route``), streamed
+to GDS outside the flow. It marked 1,389 gaps of M3.S.2, each 21 nm from
+the end of one of the grid's 34 nm tall M3 via pads to a signal wire on
+the next track, and nothing else. Build H's routed top marked 1,201 more
+of the same kind. The final stage now lengthens those pads (see the flow
+guide, section *Final database and views*), and the core_clk pin that
+broke M7.W.3 is now one track wide.
+
+.. list-table:: Build H, kit rules deck and M1 gaps on the final GDS
+   :header-rows: 1
+   :widths: 28 20 22 30
+
+   * - Level
+     - Markers, 16 rules
+     - Pads lengthened
+     - M1 gaps counted
+   * - ``hsw_partition``
+     - 0
+     - 1,390
+     - 8,221 (8,026 within 30 nm of a V1 cut)
+   * - ``hsw_partition_eco``
+     - 0
+     - 2 more
+     - 8,224
+   * - ``hsw_top``
+     - 0
+     - 1,167
+     - 20,033, of which 11,808 in the top's own cell, 8,223 in the
+       partition's cell, counted once, and one each in two kit cells
+   * - ``hsw_top_eco``
+     - not yet run
+     -
+     -
+   * - ``hsw_top_warp_stall``
+     - not run in build H
+     -
+     -
+
+Known limits of the kit rules deck
+----------------------------------
+
+* The deck counts the M1 gaps but does not judge them, so a gap on M1 that
+  the router makes away from a cell pin passes.
+* The deck measures gaps between edges that face each other. Gaps between
+  corners are left to the flow's deck, which reads only the sampled
+  windows.
+* Every other rule of the flow's deck still reads only the windows that
+  sign-off draws. Rule M4.W.4 to M7.W.4 (an even number of tracks) is
+  coded by neither deck.
+* The pad step keeps 32 nm ahead of a grown pad edge from the technology
+  LEF's keepout, which is not the kit's rule. The router's checker in
+  sign-off holds the result to the technology LEF, and this deck to the
+  kit's tip rules.
+
 Release 1.1
 ===========
 

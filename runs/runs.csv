@@ -25,3 +25,4 @@ warp_stall_copies,hsw_top_warp_stall,5_3_eco (first timing round),26.5,0.0,10.9,
 warp_stall_enable,hsw_top_warp_stall,signoff,22.2,0.0,11.9,0,1 (V0.M1.AUX.3 in a drawn window),4266,release 1.1 change at commit 76c91da with scan enable buffers of its own: first timing round clean; SIGNOFF FAIL on electrical (seven reg_addr ports met new logic without their input buffer) and drc (an M1 wire across an OR2x2 pin at its V0); the same marker alone in a second draw of windows; see warp_stall_change.rst
 warp_stall_change,hsw_top_warp_stall,signoff,26.9,0.0,11.8,0,0,4266,"release 1.1 change at commit cefb8a9 on build F's updated-kit top: 817 cells added, 501 removed, 0 resized or moved, 20072 nets routed again (sign-off's frozen figures); first timing round clean, no repair round; SIGNOFF PASS 30 checks with --record, release run PASS 31; flat timing setup +20.5 ps SS, hold +9.9 ps FF, insertion 418.0 ps, skew 86.6 ps; static IR drop 1.90% on VDD; see warp_stall_change.rst"
 clean_signoff_g,hsw_top_warp_stall,signoff (make signoff),26.9,0.0,11.8,0,0,4266,"make signoff of commit 877710d from a clean clone, eight threads: four-state simulations of both releases, then both closures and release 1.1; every level and check passed in 23832 s (bound 25200 s); every sign-off figure equal to build F's; release 1.1 change stage 5173 s bounds it; see clean_signoff_build_g.rst"
+kit_rules_build_h,hsw_top,signoff (make signoff),37.2,0.0,10.3,0,0,4229,"build H in the project folder with the core_clk pin one M7 track wide and the final stage lengthening M3 via pads beside signal wires (commit d59d72c): partition SIGNOFF PASS 29 (+33.9/+6.7 ps, as build G), its change PASS 30 (+24.4/+9.9), frozen top PASS 30 with the kit rules deck over the whole die, 0 markers at each; pads lengthened 1390, 2 and 1167; the first partition sign-off failed routing on 38 keepout markers of an earlier pad patch; see kit_rules_build_h.rst"

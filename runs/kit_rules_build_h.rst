@@ -1,0 +1,122 @@
+==================================================
+Build H: kit rules outside sign-off's windows
+==================================================
+
+Build H is ``make signoff THREADS=8`` in the project's own build folder,
+started empty at commit ``30fc3aa`` with the ``core_clk`` pin of commit
+``52bf8c2`` in the working tree. It was run to mend two kinds of fault in
+the layouts of releases 1.0 and 1.1 that sign-off did not read, and to
+measure the rules that the flow's deck drops (*Sunlight-HSW verification*,
+section *Kit rules beyond the stock deck*).
+
+Faults found
+------------
+
+Every top layout broke M7.W.3 at (0.976, 0.256) um, the north end of the
+``core_clk`` pin, which was 64 nm wide, twice the minimum. Sign-off's deck
+reads that place only in some draws of its windows, such as ``--seed 6``.
+The pin is now one track, 32 nm, wide (commit ``52bf8c2``).
+
+The project's kit rules deck, run on build H's routed partition
+(``5_2_route``) streamed to GDS outside the flow, marked 1,389 gaps of
+M3.S.2 and no other fault. Each lies between the end of one of the grid's
+M3 via pads, 90 nm wide and 34 nm tall, and a signal wire on the next
+track, 21 nm away, where the kit wants 25 nm to a tip. Build H's routed top
+marked 1,201 more of the same kind. The final stage now lengthens each such
+pad to 37 nm, so that its ends count as sides (commit ``d59d72c``, and the
+flow guide, section *Final database and views*).
+
+How build H ran
+---------------
+
+The partition's final stage first ran with a patch that grew every pad by
+2 nm above and below. Sign-off's routing check then failed the partition
+on 37 markers of the technology LEF's end-of-line keepout and one of corner
+spacing, all between a grown pad and a signal wire. Commit ``d59d72c``
+grows only the pads that need it, and only where 32 nm stays free ahead.
+The partition's final stage, GDS, views and sign-off, and the partition's
+whole change on the updated kit, were then run again with
+``make signoff-hsw_partition`` and ``make signoff-eco-hsw_partition``.
+The partition's abstract and its slow and fast Liberty views came out
+byte for byte equal to those of the first patch, so the top, whose stages
+had started on them, kept its stages. The top ran from its floorplan
+under ``make gds-hsw_top`` beside ``make signoff``, which found the top's
+stages done.
+
+Every stage's stamp holds the digest of its inputs, and those of build H
+are the files of commit ``d59d72c``. Build H is still not a clean run: its
+wall time does not measure ``make signoff``, and its stage times below
+ran beside scratch runs of the deck and the router's checker and a CI run.
+
+Results
+-------
+
+.. list-table:: Build H, sign-off of each level
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Level
+     - Sign-off
+     - Setup at SS, hold at FF (ps)
+     - Static IR drop, VDD
+     - Pads lengthened
+   * - ``hsw_partition``
+     - SIGNOFF PASS, 29 checks
+     - +33.9, +6.7
+     - 0.60%
+     - 1,390
+   * - ``hsw_partition_eco``
+     - SIGNOFF PASS, 30 checks
+     - +24.4, +9.9
+     - 0.60%
+     - 2 more
+   * - ``hsw_top``
+     - SIGNOFF PASS, 30 checks
+     - +37.2, +10.3
+     - 1.89%
+     - 1,167
+   * - ``hsw_top_eco``
+     - still running
+     -
+     -
+     -
+   * - ``hsw_top_warp_stall``
+     - not run in build H
+     -
+     -
+     -
+
+The partition's figures equal build G's. The partition's change adds 37
+cells and resizes 10, as in build G. The top was routed again around its
+narrower pin, and its figures moved from build G's +35.3 ps and +10.5 ps
+to +37.2 ps and +10.3 ps, with 1.81% of static IR drop on VSS. Its
+sign-off's record check passed against ``runs/signoff.csv``. Each sign-off ran the kit rules deck
+as ``own/kit_rules``, with 16 rules and no marker. Sign-off's own deck ran
+on 36 of the partition's 81 windows and found 13,147 markers in 13 rules
+that stock blocks break too, which it does not judge. On the top it ran on
+92 of 456 windows and found 155,470 such markers in 19 rules.
+
+Sign-off's own lines
+--------------------
+
+::
+
+   SIGNOFF PASS hsw_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hsw_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Stage times
+-----------
+
+.. list-table:: Build H, stage times on eight threads (s)
+   :header-rows: 1
+
+   * - Level
+     - Place, clock tree, global route, detailed route
+     - Change plan, change stage, final stage
+   * - ``hsw_partition``
+     - 343, 105, 255, 1,283
+     - 105, 1,410, 173
+   * - ``hsw_top``
+     - 315, 146, 559, 4,544
+     - 129, 6,549, 205
