@@ -372,9 +372,10 @@ the M1 gaps as well, with::
 ``make check-kit-rules-test`` writes a faulty and a clean layout and runs
 the deck on both, with M1 and without it. The faulty layout holds 21
 faults in the 20 rules, M7.W.3 on a short and a long wire, and each must be
-marked once. Nothing may be marked on the clean layout, whose gaps and widths sit just inside the limits and whose wires run
-side by side at the least spacing. The short M7 wire is drawn as a pin. CI
-runs this test as ``make ci-kit-rules``.
+marked once. Nothing may be marked on the clean layout, whose gaps and
+widths sit just inside the limits and whose wires run side by side at the
+least spacing. The short M7 wire is drawn as a pin. CI runs this test as
+``make ci-kit-rules``.
 
 Probes of the kit rules deck
 ----------------------------
@@ -396,10 +397,10 @@ Results of the kit rules deck
 The deck first ran on build H's routed partition (``5_2_route``), streamed
 to GDS outside the flow. It marked 1,389 gaps of M3.S.2, each 21 nm from
 the end of one of the grid's 34 nm tall M3 via pads to a signal wire on
-the next track, and nothing else. Build H's routed top marked 1,201 more
-of the same kind. The final stage now lengthens those pads (see the flow
-guide, section *Final database and views*), and the core_clk pin that
-broke M7.W.3 is now one track wide.
+the next track, and no marker of the other 15 rules. Build H's routed top
+marked 1,201 gaps of the same kind. The final stage now lengthens those
+pads (see the flow guide, section *Final database and views*), and the
+``core_clk`` pin that broke M7.W.3 is now one track wide.
 
 .. list-table:: Build H, kit rules deck and M1 gaps on the final GDS
    :header-rows: 1
@@ -440,8 +441,10 @@ Known limits of the kit rules deck
   corners are left to the flow's deck, which reads only the sampled
   windows.
 * Every other rule of the flow's deck still reads only the windows that
-  sign-off draws. Rule M4.W.4 to M7.W.4 (an even number of tracks) is
-  coded by neither deck.
+  sign-off draws. Rules M4.W.4 to M7.W.4 (an even number of tracks) are
+  coded by neither deck, and the tip rules of M4 to M7 (S.3 to S.5), which
+  sign-off counts among those that stock blocks break, are judged by
+  neither.
 * The pad step keeps 32 nm ahead of a grown pad edge from the technology
   LEF's keepout, which is not the kit's rule. The router's checker in
   sign-off holds the result to the technology LEF, and this deck to the
