@@ -96,6 +96,11 @@ on 36 of the partition's 81 windows and found 13,147 markers in 13 rules
 that stock blocks break too, which it does not judge. On the top it ran on
 92 of 456 windows and found 155,470 such markers in 19 rules.
 
+The windows that ``--seed 6`` draws hold the place of the old M7.W.3
+fault. On build H's frozen top, ``signoff run signoff/hsw_top.toml --only
+drc --seed 6`` passed 4 of 4 items of ``drc``, with no marker at the
+``core_clk`` pin, on 92 of the die's 456 windows.
+
 Sign-off's own lines
 --------------------
 
