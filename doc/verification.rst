@@ -424,9 +424,9 @@ pads (see the flow guide, section *Final database and views*), and the
      - 20,033, of which 11,808 in the top's own cell, 8,223 in the
        partition's cell, counted once, and one each in two kit cells
    * - ``hsw_top_eco``
-     - not yet run
-     -
-     -
+     - 0
+     - 319 more
+     - not counted
    * - ``hsw_top_warp_stall``
      - not run in build H
      -

@@ -43,6 +43,12 @@ had started on them, kept its stages. The top ran from its floorplan
 under ``make gds-hsw_top`` beside ``make signoff``, which found the top's
 stages done.
 
+Because the partition's first sign-off failed, ``make signoff`` of build H
+cannot end with every level passed. It was stopped during release
+1.1's change stage, before release 1.1's sign-off and the checks across
+the levels. The top's change on the updated kit was signed off by ``make
+signoff-eco-hsw_top`` beside it.
+
 Every stage's stamp holds the digest of its inputs, and those of build H
 are the files of commit ``d59d72c``. Build H is still not a clean run: its
 wall time does not measure ``make signoff``, and its stage times below
@@ -76,12 +82,12 @@ Results
      - 1.89%
      - 1,167
    * - ``hsw_top_eco``
-     - still running
-     -
-     -
-     -
+     - SIGNOFF PASS, 31 checks
+     - +14.5, +6.8
+     - 1.90%
+     - 319 more
    * - ``hsw_top_warp_stall``
-     - not run in build H
+     - not run again in build H
      -
      -
      -
@@ -90,7 +96,13 @@ The partition's figures equal build G's. The partition's change adds 37
 cells and resizes 10, as in build G. The top was routed again around its
 narrower pin, and its figures moved from build G's +35.3 ps and +10.5 ps
 to +37.2 ps and +10.3 ps, with 1.81% of static IR drop on VSS. Its
-sign-off's record check passed against ``runs/signoff.csv``. Each sign-off ran the kit rules deck
+sign-off's record check passed against ``runs/signoff.csv``. The top's
+change on the updated kit added 9 cells, as in build G, resized none (one in
+build G), and routed every
+signal net again. It kept setup +14.5 ps at SS and hold +6.8 ps at FF,
+against build G's +29.0 ps and +8.6 ps, so setup no longer keeps the
+change's 20 ps reserve at SS. The paths under the reserve were not read.
+Its record check passed, since 2% of the period allows 20 ps. Each sign-off ran the kit rules deck
 as ``own/kit_rules``, with 16 rules and no marker. Sign-off's own deck ran
 on 36 of the partition's 81 windows and found 13,147 markers in 13 rules
 that stock blocks break too, which it does not judge. On the top it ran on
@@ -101,6 +113,13 @@ fault. On build H's frozen top, ``signoff run signoff/hsw_top.toml --only
 drc --seed 6`` passed 4 of 4 items of ``drc``, with no marker at the
 ``core_clk`` pin, on 92 of the die's 456 windows.
 
+.. image:: kit_rules_top_upper.png
+   :width: 600
+
+The picture shows build H's frozen top on M6 to M9, drawn from its final
+database by ``make pictures LEVEL=hsw_top`` (``flow/scripts/layout_picture.py``).
+``core_clk`` enters at the south-west corner.
+
 Sign-off's own lines
 --------------------
 
@@ -109,6 +128,8 @@ Sign-off's own lines
    SIGNOFF PASS hsw_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS hsw_partition_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN PASS: 21 chains, 20284 flops, each pattern out after exactly its chain's length    (hsw_top_eco)
+   SIGNOFF PASS hsw_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Stage times
 -----------
@@ -125,3 +146,6 @@ Stage times
    * - ``hsw_top``
      - 315, 146, 559, 4,544
      - 129, 6,549, 205
+   * - ``hsw_top_eco``
+     -
+     - change 4,199, final 166
