@@ -776,6 +776,14 @@ that change what you plan for.
      - 0.60% and 1.89%
      - 0.60% and 1.90%
 
+The layouts that the flow builds now have a one-track ``core_clk`` pin and
+lengthened M3 via pads, and were first built in build H (run record *Build
+H: kit rules outside sign-off's windows*). The partition's figures are
+those of the table. The top's setup and hold are +37.2 ps and +10.3 ps on
+the original kit and +14.5 ps and +6.8 ps on the updated kit, and flat
+timing gives +29.7 ps and +7.4 ps, and +9.5 ps and +6.8 ps. The IR figures
+are unchanged.
+
 ``make handoff`` writes the views of both kits into
 ``build/handoff/frozen`` and ``build/handoff/eco``, as the *Physical-design
 flow* document describes under *Hand-off*. In build F it wrote

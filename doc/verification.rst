@@ -426,11 +426,13 @@ pads (see the flow guide, section *Final database and views*), and the
    * - ``hsw_top_eco``
      - 0
      - 319 more
-     - not counted
+     - 20,114, of which 11,891 in the top's own cell, 8,221 in the
+       partition's cell and one each in two kit cells
    * - ``hsw_top_warp_stall``
-     - not run in build H
-     -
-     -
+     - 0
+     - 178 more
+     - 20,233, of which 12,015 in the top's own cell, 8,216 in the
+       partition's cell and one each in two kit cells
 
 Known limits of the kit rules deck
 ----------------------------------
@@ -598,7 +600,9 @@ Results of release 1.1
 The figures below come from the full sign-off run of the level,
 ``signoff run signoff/hsw_top_warp_stall.toml --record -j 8`` in build F,
 whose lock, design, bench, gate-level, coverage and mutant checks all
-passed.
+passed. The sign-off of build H, on the layout with the one-track
+``core_clk`` pin and the lengthened M3 via pads, gave the same coverage and
+mutant figures, with 18.7 s of simulation time.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,14 @@ Because the partition's first sign-off failed, ``make signoff`` of build H
 cannot end with every level passed. It was stopped during release
 1.1's change stage, before release 1.1's sign-off and the checks across
 the levels. The top's change on the updated kit was signed off by ``make
-signoff-eco-hsw_top`` beside it.
+signoff-eco-hsw_top`` beside it. The remaining steps of ``make signoff``
+then ran in the same build folder on the files of commit ``d59d72c``.
+``make warp-stall`` ran release 1.1's change from the top's change, and
+``make signoff-release-1.1`` signed it off and ran its flat timing and
+level report. Beside them, ``make check-flat-timing``, ``make
+check-level-report``, ``make check-abstract``, ``make
+check-flat-timing-eco`` and ``make check-level-report-eco`` ran one after
+the other.
 
 Every stage's stamp holds the digest of its inputs, and those of build H
 are the files of commit ``d59d72c``. Build H is still not a clean run: its
@@ -87,10 +94,10 @@ Results
      - 1.90%
      - 319 more
    * - ``hsw_top_warp_stall``
-     - not run again in build H
-     -
-     -
-     -
+     - SIGNOFF PASS, 31 checks
+     - +21.9, +10.7
+     - 1.90%
+     - 178 more
 
 The partition's figures equal build G's. The partition's change adds 37
 cells and resizes 10, as in build G. The top was routed again around its
@@ -101,17 +108,89 @@ change on the updated kit added 9 cells, as in build G, resized none (one in
 build G), and routed every
 signal net again. It kept setup +14.5 ps at SS and hold +6.8 ps at FF,
 against build G's +29.0 ps and +8.6 ps, so setup no longer keeps the
-change's 20 ps reserve at SS. The paths under the reserve were not read.
-Its record check passed, since 2% of the period allows 20 ps. Each sign-off ran the kit rules deck
+change's 20 ps reserve at SS (see *Paths under the reserve* below).
+Its record check passed, since 2% of the period allows 20 ps. Release
+1.1's change added 817 cells and removed 501, as in build F, resized and
+moved none, and routed 20,275 nets again with no violation left. Its first
+timing round found nothing that misses, with setup +21.8 ps at SS, so no
+repair round ran. Each sign-off ran the kit rules deck
 as ``own/kit_rules``, with 16 rules and no marker. Sign-off's own deck ran
 on 36 of the partition's 81 windows and found 13,147 markers in 13 rules
 that stock blocks break too, which it does not judge. On the top it ran on
 92 of 456 windows and found 155,470 such markers in 19 rules.
 
 The windows that ``--seed 6`` draws hold the place of the old M7.W.3
-fault. On build H's frozen top, ``signoff run signoff/hsw_top.toml --only
-drc --seed 6`` passed 4 of 4 items of ``drc``, with no marker at the
-``core_clk`` pin, on 92 of the die's 456 windows.
+fault. On each of build H's three tops, ``signoff run signoff/LEVEL.toml
+--only drc --seed 6`` passed 4 of 4 items of ``drc``, with no marker at the
+``core_clk`` pin, on 92 of the die's 456 windows (1,609 s on the top's
+change and 1,476 s on release 1.1, on four threads).
+
+Paths under the reserve
+-----------------------
+
+Two functional endpoints of the top's change end below the 20 ps setup
+reserve at SS. Both start at the input ``warp_out_ready``, whose budget
+follows the tree, and run through the same ten cells.
+
+.. list-table:: Build H, ``hsw_top_eco``, endpoints below the reserve at SS (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Before the change's route
+     - After it
+   * - ``buffer_read_address[5]$_SDFFE_PN0P_/D``
+     - +21.2
+     - +14.2
+   * - ``buffer_read_address[3]$_SDFFE_PN0P_/D``
+     - +21.2 or more
+     - +14.8
+
+The change's first timing round, on the frozen top with the updated kit,
+found the worst path at +21.2 ps, no endpoint below the reserve and one
+slew violation. It added 9 cells for that violation and routed every
+signal net again. On the
+new wires, the ``INVx1`` cell ``_38378_`` takes 3.8 ps longer and the
+buffer ``place1985`` behind it 1.8 ps longer, and the path arrives 6.7 ps
+later. The rounds repair only what misses (negative slack, slew,
+capacitance, banned cells, clock slew), so the second round changed
+nothing. Sign-off reads +14.5 ps, and flat timing across both levels on the
+updated kit +9.5 ps on the same path. Release 1.1's change, routed again
+from this database, ends its worst path at +21.8 ps.
+
+Checks across the levels
+------------------------
+
+.. list-table:: Build H, flat timing, level reports and abstract check
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Build F
+   * - ``make check-flat-timing``
+     - PASS; setup +29.7 ps at SS, hold +7.4 ps at FF; insertion 400.4 ps,
+       skew 83.6 ps at SS
+     - +31.2 ps, +7.4 ps; 400.7 ps, 83.4 ps
+   * - ``make check-flat-timing-eco``
+     - PASS; setup +9.5 ps at SS, hold +6.8 ps at FF; insertion 412.9 ps,
+       skew 86.4 ps at SS
+     - +22.9 ps, +8.6 ps; 412.8 ps, 84.7 ps
+   * - ``make check-flat-timing-warp-stall``
+     - PASS; setup +16.0 ps at SS, hold +9.9 ps at FF; insertion 414.6 ps,
+       skew 86.0 ps at SS
+     - +20.5 ps, +9.9 ps; 418.0 ps, 86.6 ps
+   * - ``make check-level-report``, ``-eco``, ``-warp-stall``
+     - PASS; SLVT 0.1% in the partition, 8.4%, 8.4% and 8.6% in the tops;
+       the centre's rows 66.9% used
+     - PASS
+   * - ``make check-abstract``
+     - PASS; 489 signal pins and 2 supply pins, every shape on M1 to M5
+       covered
+     - PASS
+
+The kit rules deck with M1 counted (``make check-kit-rules-m1``) marked
+nothing on the 16 rules above M1 in the GDS of the top's change and of
+release 1.1, and counted 20,114 and 20,233 gaps on M1.
 
 .. image:: kit_rules_top_upper.png
    :width: 600
@@ -119,6 +198,14 @@ drc --seed 6`` passed 4 of 4 items of ``drc``, with no marker at the
 The picture shows build H's frozen top on M6 to M9, drawn from its final
 database by ``make pictures LEVEL=hsw_top`` (``flow/scripts/layout_picture.py``).
 ``core_clk`` enters at the south-west corner.
+
+.. image:: kit_rules_warp_stall_upper.png
+   :width: 600
+
+The second picture shows release 1.1's top on the same layers, drawn from
+its final database by ``flow/scripts/layout_picture.py`` with ``LEVEL`` set
+to ``hsw_top``, ``BUILD_DIR`` to ``build/hsw_top_warp_stall`` and
+``DESIGN_JSON`` to the patched copy's design description.
 
 Sign-off's own lines
 --------------------
@@ -130,6 +217,8 @@ Sign-off's own lines
    SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SCAN PASS: 21 chains, 20284 flops, each pattern out after exactly its chain's length    (hsw_top_eco)
    SIGNOFF PASS hsw_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SCAN PASS: 21 chains, 20318 flops, each pattern out after exactly its chain's length    (hsw_top_warp_stall)
+   SIGNOFF PASS hsw_top_warp_stall: 31 passed; not applicable: antenna, rebuilt, faults
 
 Stage times
 -----------
@@ -149,3 +238,6 @@ Stage times
    * - ``hsw_top_eco``
      -
      - change 4,199, final 166
+   * - ``hsw_top_warp_stall``
+     -
+     - change 4,269, final 132
