@@ -90,7 +90,7 @@ check-rtl-equivalence:
 checks: check-fourstate check-scan check-flat-timing check-level-report
 
 # Kit rules beyond the stock deck on faulty and clean layouts
-.PHONY: check-kit-rules-test check-kit-rules check-kit-rules-m1
+.PHONY: check-kit-rules-test check-kit-rules check-kit-rules-m1 check-m1-gap-sources
 check-kit-rules-test:
 	$(PYTHON) checks/drc/kit_rules_test.py --build $(CHECK_BUILD)/kit_rules_test
 
@@ -105,3 +105,8 @@ check-kit-rules:
 check-kit-rules-m1:
 	$(PYTHON) checks/drc/kit_rules.py --gds $(BUILD)/$(KIT_RULES_LEVEL)/6_final.gds --top $(KIT_RULES_TOP) \
 	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/kit_rules_m1/$(KIT_RULES_LEVEL) --with-m1 --count
+
+# Sort the counted M1 gaps of a level by the shapes that bound them
+check-m1-gap-sources: check-kit-rules-m1
+	$(PYTHON) checks/drc/m1_gap_sources.py --gds $(BUILD)/$(KIT_RULES_LEVEL)/6_final.gds --top $(KIT_RULES_TOP) \
+	  --report $(CHECK_BUILD)/kit_rules_m1/$(KIT_RULES_LEVEL)/$(KIT_RULES_TOP).lyrdb

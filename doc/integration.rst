@@ -788,7 +788,9 @@ are unchanged.
 ``build/handoff/frozen`` and ``build/handoff/eco``, as the *Physical-design
 flow* document describes under *Hand-off*. In build F it wrote
 all four folders, each with a sign-off verdict of PASS in its manifest,
-and the folder of release 1.1 (see *Release 1.1*).
+and the folder of release 1.1 (see *Release 1.1*). In build H it wrote the
+same five folders from the layouts with the one-track ``core_clk`` pin and
+the lengthened pads, each with a verdict of PASS.
 
 Release 1.1
 ===========

@@ -360,14 +360,24 @@ shapes, drawn and pin shapes alike.
 
 Sign-off runs the deck at every level through ``decks.own``, and each
 marker fails the level as an item ``own/kit_rules/RULE``. M1 is left out
-there. On build H's partition, 8,026 of the 8,221 gaps on M1 lie within
-30 nm of a V1 cut, where the router's vias land on the kit's cell pins,
-and sign-off already counts that layer's tip rules among those that the
-kit's own blocks break. You run the deck on a level's GDS, or count
-the M1 gaps as well, with::
+there, because every level breaks the M1 tip rules thousands of times and
+the flow cannot yet mend them (see *M1 gaps* below). Sign-off's own deck
+counts those rules among the ones that stock blocks break. You run the
+deck on a level's GDS, count the M1 gaps as well, or sort the counted M1
+gaps by the shapes that bound them, with::
 
     make check-kit-rules KIT_RULES_LEVEL=hsw_top
     make check-kit-rules-m1 KIT_RULES_LEVEL=hsw_partition
+    make check-m1-gap-sources KIT_RULES_LEVEL=hsw_partition
+
+``checks/drc/m1_gap_sources.py`` puts each M1 marker of the level's own
+cell into one of three classes. Either an edge of the pair lies on the M1
+pad of a routed via (any via but the grid's arrays), or a routed via's pad
+lies within 40 nm, or none does. Markers that the deck reports inside a kit
+cell or a block are counted apart. The script stops with an error on a
+report that holds no M1 rule, on a layout that it cannot read and on a
+marker that it cannot parse. Given build H's partition report without M1,
+it stopped with ``M1 GAP SOURCES FAIL``.
 
 ``make check-kit-rules-test`` writes a faulty and a clean layout and runs
 the deck on both, with M1 and without it. The faulty layout holds 21
@@ -434,11 +444,78 @@ pads (see the flow guide, section *Final database and views*), and the
      - 20,233, of which 12,015 in the top's own cell, 8,216 in the
        partition's cell and one each in two kit cells
 
+M1 gaps
+-------
+
+Every level breaks M1.S.2, S.4 and S.5, the tip rules of M1, and the flow
+does not mend them. Nearly all of these gaps are made by the router's V1
+vias. A via's M1 pad is 18 nm wide and 22 nm tall, as wide as a cell pin.
+Of the partition's 86,736 routed vias, 34,856 have a pad that stands partly
+or wholly outside the kit cells' M1 shapes, most often by 11 nm past the
+end of a pin or by 9 nm beside it. The pad then forms a short edge near
+the next pin. On the partition, 3,558 of the 4,202 gaps of M1.S.2 are
+18 nm, where the kit wants 25 nm from a tip to a side, and 2,429 of the
+2,811 gaps of M1.S.4 are 22 nm, where it wants 31 nm between two narrow
+tips. The technology LEF that the router follows keeps 31 nm free
+ahead of an M1 line end under 18.25 nm wide, but an edge of a pad that
+meets a pin at one of its corners is no line end there, so the router does
+not see these gaps.
+
+.. list-table:: Build H, M1 gaps by source (``make check-m1-gap-sources``)
+   :header-rows: 1
+   :widths: 22 13 19 15 15 16
+
+   * - Level
+     - All gaps
+     - Edge on a routed via's pad
+     - Via pad within 40 nm
+     - No via pad near
+     - Inside a kit cell or the partition
+   * - ``hsw_partition``
+     - 8,221
+     - 7,782
+     - 438
+     - 0
+     - 1
+   * - ``hsw_partition_eco``
+     - 8,224
+     - 7,785
+     - 438
+     - 0
+     - 1
+   * - ``hsw_top``
+     - 20,033
+     - 11,296
+     - 243
+     - 269
+     - 8,225
+   * - ``hsw_top_eco``
+     - 20,114
+     - 11,388
+     - 241
+     - 262
+     - 8,223
+   * - ``hsw_top_warp_stall``
+     - 20,233
+     - 11,494
+     - 245
+     - 276
+     - 8,218
+
+On the partition, each of the 438 gaps beside a via pad lies within one
+cell instance, where the pad that joins a pin splits a long edge into
+short ones. The four gaps without a via pad that were read lie at the top,
+between the end of a row's M1 rail and an M1 wire of the top 18 nm beyond
+it. The top's last column holds the partition cell's gaps, counted once
+for the four copies, and one marker in each of the kit cells
+``AO21x2_ASAP7_75t_L`` and ``OA222x2_ASAP7_75t_SL``. The partition's one
+marker is the one in ``AO21x2_ASAP7_75t_L``.
+
 Known limits of the kit rules deck
 ----------------------------------
 
-* The deck counts the M1 gaps but does not judge them, so a gap on M1 that
-  the router makes away from a cell pin passes.
+* The deck counts the M1 gaps but does not judge them, so every level
+  passes sign-off with them.
 * The deck measures gaps between edges that face each other. Gaps between
   corners are left to the flow's deck, which reads only the sampled
   windows.

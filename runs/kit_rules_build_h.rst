@@ -54,7 +54,9 @@ then ran in the same build folder on the files of commit ``d59d72c``.
 level report. Beside them, ``make check-flat-timing``, ``make
 check-level-report``, ``make check-abstract``, ``make
 check-flat-timing-eco`` and ``make check-level-report-eco`` ran one after
-the other.
+the other. Last, ``make views-hsw_top``, ``make top-eco-views`` and ``make
+warp-stall-views`` wrote the tops' views, and ``make handoff`` wrote the
+five hand-off folders, each with a sign-off verdict of PASS.
 
 Every stage's stamp holds the digest of its inputs, and those of build H
 are the files of commit ``d59d72c``. Build H is still not a clean run: its
@@ -191,6 +193,25 @@ Checks across the levels
 The kit rules deck with M1 counted (``make check-kit-rules-m1``) marked
 nothing on the 16 rules above M1 in the GDS of the top's change and of
 release 1.1, and counted 20,114 and 20,233 gaps on M1.
+
+``checks/drc/m1_gap_sources.py`` then sorted the M1 gaps of every level by
+the shapes that bound them, on the reports of ``make check-kit-rules-m1``.
+In the partition, 7,782 of the 8,221 have an edge on the M1 pad of a
+routed V1 via, 438 lie beside such a pad within one cell instance and one
+lies inside the kit cell ``AO21x2_ASAP7_75t_L``. Of the partition's 86,736
+routed V1 vias, 34,856 have a pad that stands partly or wholly outside the
+kit cells' M1 shapes, in 21,204 places by 11 nm past a pin's end. In the
+top's own cell the counts are 11,296 on a pad, 243 beside one and 269 with
+none near. The four of those 269 that were read lie between the end of a
+row's M1 rail and an M1 wire of the top. The flow does not mend these
+gaps, and they stay a miss.
+
+::
+
+   m1-gaps: M1.S.2      3773  an edge on a routed via's pad          (hsw_partition)
+   m1-gaps: M1.S.4      2801  an edge on a routed via's pad
+   m1-gaps: M1.S.5      1208  an edge on a routed via's pad
+   M1 GAP SOURCES COUNTED: 8221 markers in 4 rules
 
 .. image:: kit_rules_top_upper.png
    :width: 600
