@@ -502,6 +502,15 @@ not see these gaps.
      - 276
      - 8,218
 
+A scratch probe routed build H's partition again from its global route
+with ``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer
+M1``, which lets the router land a V1 via only where its pad lies inside
+the pin. It ended with no routing violation in 12 minutes against 19, with
+0.2% more wire, and the deck then counted 148 gaps on M1, all of M1.S.2
+and each beside a via pad inside a pin, against 8,221. The flow does not
+use that option yet, because every level would then have to be routed,
+changed and signed off again.
+
 On the partition, each of the 438 gaps beside a via pad lies within one
 cell instance, where the pad that joins a pin splits a long edge into
 short ones. The four gaps without a via pad that were read lie at the top,

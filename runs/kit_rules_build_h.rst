@@ -206,6 +206,39 @@ none near. The four of those 269 that were read lie between the end of a
 row's M1 rail and an M1 wire of the top. The flow does not mend these
 gaps, and they stay a miss.
 
+A scratch probe, outside the flow, ran the partition's detailed route
+again from build H's global route with the flow's route script and
+``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1`` added, on eight
+threads. The router then lands a V1 via only where its M1 pad lies inside
+the pin.
+
+.. list-table:: Build H's partition, detailed route with and without via-in-pin on M1
+   :header-rows: 1
+
+   * - Route
+     - Router violations
+     - Router time
+     - Wire, routed vias
+     - M1 gaps
+     - M3.S.2 before the pad step
+   * - The flow's (``5_2_route``)
+     - 0
+     - 19 min 9 s
+     - 161,494 um, 297,818
+     - 8,221
+     - 1,389
+   * - Via-in-pin on M1
+     - 0
+     - 12 min 3 s
+     - 161,845 um, 297,475
+     - 148, all M1.S.2 beside a via pad inside a pin
+     - 1,296
+
+Both were streamed to GDS outside the flow and read with ``make
+check-kit-rules-m1``'s deck and ``checks/drc/m1_gap_sources.py``. The
+probe's database went no further than the detailed route, and its timing
+was not extracted.
+
 ::
 
    m1-gaps: M1.S.2      3773  an edge on a routed via's pad          (hsw_partition)

@@ -28,3 +28,4 @@ clean_signoff_g,hsw_top_warp_stall,signoff (make signoff),26.9,0.0,11.8,0,0,4266
 kit_rules_build_h,hsw_top,signoff (make signoff),37.2,0.0,10.3,0,0,4229,"build H in the project folder with the core_clk pin one M7 track wide and the final stage lengthening M3 via pads beside signal wires (commit d59d72c): partition SIGNOFF PASS 29 (+33.9/+6.7 ps, as build G), its change PASS 30 (+24.4/+9.9), frozen top PASS 30 with the kit rules deck over the whole die, 0 markers at each; pads lengthened 1390, 2 and 1167; the first partition sign-off failed routing on 38 keepout markers of an earlier pad patch; see kit_rules_build_h.rst"
 kit_rules_build_h_eco,hsw_top_eco,signoff,14.5,0.0,6.8,0,0,4230,"build H, top change on the updated kit from build H's frozen top (commit d59d72c): 9 cells added, every signal net routed again, 319 more M3 via pads lengthened; SIGNOFF PASS 31 with the kit rules deck, 0 markers; setup under the 20 ps reserve at SS at buffer_read_address[5] and [3] from warp_out_ready, 21.2 ps before the change's full route (build G +29.0 ps); flat timing setup +9.5 ps SS, hold +6.8 ps FF; IR 1.90% on VDD; see kit_rules_build_h.rst"
 kit_rules_build_h_warp_stall,hsw_top_warp_stall,signoff,21.9,0.0,10.7,0,0,4266,"build H, release 1.1 change from build H's updated-kit top (commit d59d72c): 817 cells added, 501 removed, 0 resized or moved, 20275 nets routed again, 178 more M3 via pads lengthened; first timing round clean; SIGNOFF PASS 31 with the kit rules deck, 0 markers; drc --seed 6 PASS 4/4; flat timing setup +16.0 ps SS, hold +9.9 ps FF; IR 1.90% on VDD; see kit_rules_build_h.rst"
+m1_via_in_pin_probe,hsw_partition,5_2_route (scratch),n/a (not extracted),n/a,n/a,0,0 router violations,n/a,"scratch detailed route of build H's partition from its global route with -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1: 12 min 3 s against 19 min 9 s, wire +0.2%; kit rules deck M1 gaps 148 (all M1.S.2) against 8221; not adopted in the flow; see kit_rules_build_h.rst"
